@@ -32,12 +32,13 @@ FLOORPLAN_INPUTS := $(BUILD_DIR)/synth.v $(BLOCK)/floorplan.tcl $(SETUP) $(LIB)/
 PDN_INPUTS       := $(BUILD_DIR)/floorplan.odb $(BLOCK)/pdn.tcl $(SETUP)
 GLOBAL_INPUTS    := $(BUILD_DIR)/pdn.odb $(BLOCK)/place.tcl $(SETUP) $(LIB)/scan.tcl $(SDC)
 PLACE_INPUTS     := $(BUILD_DIR)/global_place.odb $(BLOCK)/detail_place.tcl $(SETUP) $(SDC)
-CTS_INPUTS       := $(BUILD_DIR)/place.odb $(BLOCK)/clock.tcl $(SETUP) $(LIB)/timing.tcl $(SDC)
+CTS_INPUTS       := $(BUILD_DIR)/place.odb $(BLOCK)/clock.tcl $(SETUP) $(LIB)/timing.tcl $(LIB)/clock_balance.tcl $(SDC)
 GRT_INPUTS       := $(BUILD_DIR)/cts.odb $(BLOCK)/global_route.tcl $(SETUP) $(LIB)/timing.tcl $(SDC)
 ROUTE_INPUTS     := $(BUILD_DIR)/global_route.odb $(BLOCK)/detail_route.tcl $(SETUP)
 ECO_INPUTS       := $(BUILD_DIR)/route.odb $(BLOCK)/eco.tcl $(SETUP) $(LIB)/timing.tcl $(SDC)
 FINAL_INPUTS     := $(BUILD_DIR)/$(FINAL_FROM).odb $(BLOCK)/final.tcl $(SETUP)
 GDS_INPUTS       := $(BUILD_DIR)/final.odb flow/gds.sh
+VIEWS_INPUTS     := $(BUILD_DIR)/final.odb $(BLOCK)/views.tcl $(SETUP) $(SDC)
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -46,9 +47,9 @@ GDS_INPUTS       := $(BUILD_DIR)/final.odb flow/gds.sh
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pdn global_place place image ci ci-function ci-flow \
         ci-flow-bad ci-early check-floorplan check-floorplan-bad model cts route eco final \
-        signoff clean FORCE unit-timing global_route gds power-sources check-power-sources
+        signoff clean FORCE unit-timing global_route gds views power-sources check-power-sources
 
-all: gds image
+all: gds views image
 
 synth:        $(BUILD_DIR)/synth.v
 floorplan:    $(BUILD_DIR)/floorplan.odb
@@ -61,6 +62,7 @@ route:        $(BUILD_DIR)/route.odb
 eco:          $(BUILD_DIR)/eco.odb
 final:        $(BUILD_DIR)/final.odb
 gds:          $(BUILD_DIR)/final.gds
+views:        $(BUILD_DIR)/views/$(DESIGN)_ss.lib
 image:        $(BUILD_DIR)/reports/place.png $(BUILD_DIR)/reports/final.png
 
 # ----------------------------------------------------------------------------
@@ -86,6 +88,7 @@ $(eval $(call stamp,route,$(ROUTE_INPUTS)))
 $(eval $(call stamp,eco,$(ECO_INPUTS)))
 $(eval $(call stamp,final,$(FINAL_INPUTS)))
 $(eval $(call stamp,gds,$(GDS_INPUTS)))
+$(eval $(call stamp,views,$(VIEWS_INPUTS)))
 
 $(LOGS):
 	mkdir -p $@ $(BUILD_DIR)/reports
@@ -132,6 +135,11 @@ $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.stamp
 	$(call run,flow/gds.sh $(BUILD_DIR) $@,gds,^(gds|FAIL))
+
+# One session a corner; the slow one also writes the abstract LEF
+$(BUILD_DIR)/views/$(DESIGN)_ss.lib: $(BUILD_DIR)/views.stamp
+	$(call run,VIEW_CORNER=ff $(OPENROAD) $(BLOCK)/views.tcl,views_ff,^(views|FAIL))
+	$(call run,VIEW_CORNER=ss $(OPENROAD) $(BLOCK)/views.tcl,views_ss,^(views|FAIL))
 
 $(BUILD_DIR)/reports/place.png: $(BUILD_DIR)/place.odb flow/image.py
 	$(KLAYOUT) -rd def_file=$(BUILD_DIR)/place.def -rd image_file=$@ -r flow/image.py

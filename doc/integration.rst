@@ -59,8 +59,15 @@ report ``build/checks/final/clock/clock_tree.rpt``).
 =================
 
 The views listed below are built by ``make`` from the committed sources.
-The LEF abstract and the Liberty timing views are not built by the flow
-yet.
+The LEF abstract and the two Liberty timing models come from ``make
+views`` (``flow/dambulla_lmse/views.tcl``), one OpenROAD session a corner
+with the routed wires extracted: with both corners loaded in one session,
+the fast model would take the slow corner's clock-to-output delays and
+hide hold misses at the top level. The models are written from the
+functional constraints without their ``set_driving_cell`` lines, since the
+timing-model writer counts the clock port's driver into every arc; the
+chip applies its own drivers. The macros have a typical view only, so both
+models carry the same macro delays (block specification, section 5).
 
 ========================= =====================================================
 View                      File
@@ -73,6 +80,9 @@ Constraints               ``constraints/dambulla_lmse.func.sdc`` and
                           ``constraints/dambulla_lmse.shift.sdc``
 SPEF                      extracted by the sign-off run, in its ``parasitics``
                           folder
+LEF abstract              ``build/dambulla_lmse/views/dambulla_lmse.lef``
+Liberty, SS and FF        ``build/dambulla_lmse/views/dambulla_lmse_ss.lib``,
+                          ``dambulla_lmse_ff.lib``
 Pin order                 ``flow/dambulla_lmse/floorplan.tcl`` (placed by
                           script from the port groups)
 ========================= =====================================================

@@ -510,8 +510,20 @@ These figures rest on the abstract macro views and are estimates.
 ``clk`` enters at the middle of the west edge. The insertion delay is at
 most 350 ps to every flop and macro clock pin at SS, which matches the
 translation pipeline's tree, and the skew over all of them is within
-80 ps. The tree uses low-Vt ``BUFx12`` cells, and its wires are estimated
-on M5.
+80 ps. The tree uses SLVT ``BUFx12`` cells, the 103 clock gates are
+swapped to their SLVT twins before the tree is built, and its wires are
+estimated on M5. With LVT buffers and RVT gates the flops' insertion
+reached 433 ps at placement; with SLVT it reached 355 ps. The tree's
+1,450 or so SLVT cells are about 2.5% of all cells, against the 25% limit.
+
+The tree builder keeps the flops behind one clock gate within a few
+picoseconds of each other, but leaves the gates' groups spread over about
+100 ps. A balancing step (``flow/lib/clock_balance.tcl``) then measures
+every group at SS and puts ``BUFx4`` SLVT buffers in front of the clock pin
+of each gate, and of each macro's branch buffer, whose group starts more
+than 60 ps before the latest sink. The latest sink is never moved, so the
+step costs no insertion delay; the 20 ps left of the 80 ps skew limit is
+for routing.
 
 The macro clock pins are taken off the register tree before CTS, because
 the tree builder would otherwise balance them as a tree of their own. After
@@ -547,25 +559,26 @@ flops and logic.
 10.1 Measured tree
 ------------------
 
-The tree of run r03 is listed below, from the project's clock script on
-the global-route database with placement parasitics and clock wires on M5.
-It misses both limits. The tree builder takes the 103 clock gates for
-macro sinks and balances them coarsely against the free register tree,
-which it delays by four buffers (about 125 ps) ahead of its first level.
-The gated flops sit four buffers, the gate and up to three more buffers
-from the root.
+The tree of run r04 at the clock stage is listed below, from the
+project's clock script on the clock-stage database with placement
+parasitics and clock wires on M5. The balancing step put 30 buffers in
+front of 27 gates and one macro branch. Run r03's tree, with LVT buffers
+and no balancing, is given for comparison: its free register tree was
+delayed by four buffers ahead of its first level, and the gates' groups
+lay between 307.7 and 447.1 ps.
 
-================ ===== ============ ============ ============
-Pins             Count Min (ps)     Mean (ps)    Max (ps)
-================ ===== ============ ============ ============
-Flops            9,868 307.7        389.7        447.1
-Clock gates      103   209.6        289.9        343.3
-Macro clock pins 28    369.6        381.5        406.6
-================ ===== ============ ============ ============
+================ ===== ============ ============ ============ ===========
+Pins             Count Min (ps)     Mean (ps)    Max (ps)     r03 max
+================ ===== ============ ============ ============ ===========
+Flops            9,868 295.5        324.0        354.6        447.1
+Clock gates      103   200.6        243.8        289.6        343.3
+Macro clock pins 28    295.1        312.9        337.6        406.6
+================ ===== ============ ============ ============ ===========
 
-The skew over flops and macro pins is 139.4 ps. The macros are clocked
-8 ps ahead of the mean flop, not the planned 20 ps. Hold repair used the
-HB1 and HB2 delay cells, 3,555 of them, 3.0% of the cell area.
+The skew over flops and macro pins is 59.5 ps (r03: 139.4 ps). The
+latest flops, on the free register tree, miss the insertion limit by
+4.6 ps. Hold repair at the clock stage inserted 751 HB1 and HB2 delay
+cells (r03: 3,555 by global routing).
 
 11. Size
 ========

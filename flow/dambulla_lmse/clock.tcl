@@ -5,6 +5,7 @@
 source flow/dambulla_lmse/setup.tcl
 source flow/lib/flow.tcl
 source flow/lib/timing.tcl
+source flow/lib/clock_balance.tcl
 set_thread_count $num_threads
 
 open_clocked_stage place 0
@@ -45,11 +46,29 @@ puts "clock: [llength $macro_pins] macro clock pins taken off the tree"
 # Register tree
 # ----------------------------------------------------------------------------
 
-set clock_buffer           BUFx12_ASAP7_75t_L
+# SLVT buffers and clock gates: with the LVT tree and RVT gates of run r04
+# the flops' insertion reached 433 ps at placement, against 355 ps with
+# SLVT (1,450 cells, about 2.5% of all cells, against the 25% SLVT limit)
+set clock_buffer           BUFx12_ASAP7_75t_SL
+set clock_gate_vt          SL
 set clock_cluster_size     20
 set clock_cluster_diameter 60
 set gate_cluster_size      4
 set gate_cluster_diameter  20
+
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[regsub {^(ICG\S+_ASAP7_75t)_R$} $name "\\1_$clock_gate_vt" fast]} {
+    set master [[ord::get_db] findMaster $fast]
+    if {$master eq "NULL"} {
+      fail "no $fast for the clock gate [$inst getName]"
+    }
+    $inst swapMaster $master
+    incr swapped
+  }
+}
+puts "clock: $swapped clock gates on $clock_gate_vt"
 
 # The builder takes the 103 clock gates for macro sinks, and its default
 # clusters of 168 um left them on long leaf wires
@@ -151,7 +170,21 @@ dict for {name pins} $macros {
 }
 puts "clock: [dict size $macros] macro branches on [llength $leaves] ungated leaf nets"
 
-# The branch buffers start on the macro edges and are legalised here
+# ----------------------------------------------------------------------------
+# Gated branches
+# ----------------------------------------------------------------------------
+
+# The builder leaves the clock gates' groups of flops, each tight in itself,
+# spread over about 100 ps (run r04 at placement: 257 to 355 ps). Buffers
+# in front of the early gates and macro branches lift every group to within
+# the goal of the latest sink, which is never moved. The goal leaves 20 ps
+# of the 80 ps skew limit to routing.
+set_propagated_clock [all_clocks]
+set balance_goal  60
+set balance_cell  BUFx4_ASAP7_75t_SL
+clock_balance $block $macro_clock_pins $balance_goal $balance_cell 4
+
+# The branch and balance buffers are legalised here
 detailed_placement
 global_connect
 

@@ -10,7 +10,10 @@ read_libraries
 read_db $build_dir/global_route.odb
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 
-detailed_route -droute_end_iter 64 -or_seed 42 -verbose 1 \
+# In run r03 the markers fell to 6 by the fifth pass and stayed there to the
+# sixteenth (4 minutes a pass): the passes are capped, and what is left goes
+# to the ECO stage and the sign-off's rule check
+detailed_route -droute_end_iter 10 -or_seed 42 -verbose 1 \
   -output_drc $build_dir/reports/route_drc.rpt
 
 set report [open $build_dir/reports/route_drc.rpt]

@@ -15,7 +15,14 @@ set_dont_use $dont_use
 # Global routing
 # ----------------------------------------------------------------------------
 
+# Run r03 routed with 0.25 on every layer: M2 and M3 carried 34% and 43% of
+# their tracks against 16% on M4, and the first detailed-routing pass left
+# 17,439 markers, most of them on M2 and M3 (end-of-line keep-out, shorts)
+# beside the cells' pins. M2 and M3 are held back harder so that the longer
+# wires climb to M4 and above, where tracks are free.
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
 
 pin_access
 global_route -congestion_iterations 100 -verbose \
@@ -44,6 +51,17 @@ set_dont_use [get_lib_cells $hold_cells]
 set_case_analysis 0 [get_ports dft_scan_en]
 
 # Only the nets that legalisation touches are routed again
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
+
+# Legalisation and rerouting can leave a hold buffer on a long wire: in run
+# r04 an HB2 drove 23 fF with 530 ps of slew, and setup fell from -18.7 to
+# -179.2 ps. Slew and setup are repaired once more without removing
+# buffers, so the hold buffers stay.
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -skip_buffer_removal -max_iterations $repair_iterations
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
