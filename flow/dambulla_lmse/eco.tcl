@@ -89,7 +89,8 @@ puts "eco: [dict size $nets] nets on changed cells, $touched lose their wires"
 
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
 
-detailed_route -droute_end_iter 64 -or_seed 42 -verbose 1 \
+# Passes are capped as in the routing stage
+detailed_route -droute_end_iter 10 -or_seed 42 -verbose 1 \
   -output_drc $build_dir/reports/eco_drc.rpt
 
 set report [open $build_dir/reports/eco_drc.rpt]

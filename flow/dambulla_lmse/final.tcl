@@ -13,9 +13,13 @@ read_db $build_dir/$::env(FINAL_INPUT).odb
 # Fill
 # ----------------------------------------------------------------------------
 
+# The placer matches each gap's filler to the implant of the cells beside
+# it, so every flavour in use needs its own (DPL-0050 without the LVT ones)
 set fill_cells {}
-foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend fill_cells ${cell}_ASAP7_75t_R
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
 }
 filler_placement $fill_cells
 global_connect
