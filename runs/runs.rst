@@ -6,13 +6,13 @@
 Dambulla-LMSE runs
 =====================
 
-Each run below was made with ``make`` from the commit it names, with 8
-threads. Timing is at SS in the func mode with 5% OCV, 10% derate on the
-SRAM macros and 27 ps of setup uncertainty, from placement parasitics, or
-from the global-route estimate where the stage is global routing. Hold is
-at FF. The
-SRAM macros have a typical view only, so every figure that rests on them is
-an estimate.
+Each run below was made with ``make`` from the commit it names, r01 to r03
+with 8 threads and r04 with 14 (its clock stage with 2). Timing is at SS
+in the func mode with 5% OCV, 10% derate on the SRAM macros and 27 ps of
+setup uncertainty, from placement parasitics, or from the global-route
+estimate where the stage is global routing; r04's comes from the whole
+sign-off run on extracted parasitics. Hold is at FF. The SRAM macros have
+a typical view only, so every figure that rests on them is an estimate.
 
 The runs are listed below. Stage is the last stage reached. Overflow is
 that of global routing and DRC the router's marker count. Both are blank
@@ -27,6 +27,7 @@ r02   ee1e02a  placement    -0.7      -0.0007    n/a                   8,083 um2
 r03   b931d20  detailed     -44.2     -0.87      -45.4  0        6     8,640 um2
                routing,
                stopped
+r04   a02d635  sign-off     -6.9      -0.018     -21.9  0        6     8,680 um2
 ===== ======== ============ ========= ========== ====== ======== ===== ==========
 
 1. Records
@@ -37,3 +38,5 @@ r03   b931d20  detailed     -44.2     -0.87      -45.4  0        6     8,640 um2
   setup repair
 - ``r03_first_full_pass.rst``: clock tree, global and detailed routing, the
   sign-off groups that need no routed layout, and the own scripts
+- ``r04_routed_signoff.rst``: SLVT tree with balanced gated branches,
+  routing to GDS and the first whole sign-off run
