@@ -580,6 +580,21 @@ latest flops, on the free register tree, miss the insertion limit by
 4.6 ps. Hold repair at the clock stage inserted 751 HB1 and HB2 delay
 cells (r03: 3,555 by global routing).
 
+After routing, with parasitics extracted from the final database of run
+r04, the same script gives the figures below. Routing moved the balanced
+groups apart: the skew is 97.9 ps and 154 flops on the latest branch of
+the free register tree, which also clocks the lookup port registers, lie
+over 350 ps. Balancing on the global-route estimate, or again after
+routing, is the next step.
+
+================ ===== ============ ============ ============
+Pins (extracted) Count Min (ps)     Mean (ps)    Max (ps)
+================ ===== ============ ============ ============
+Flops            9,868 280.3        311.7        378.2
+Clock gates      103   187.9        231.5        268.0
+Macro clock pins 28    290.8        303.0        322.6
+================ ===== ============ ============ ============
+
 11. Size
 ========
 

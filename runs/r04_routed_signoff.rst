@@ -28,8 +28,10 @@ between 257 and 348 ps. A script that grouped every flop by the gate
 above it showed each group within a few picoseconds, the groups spread
 over 100 ps, and the free register tree nine buffers deep.
 
-Three changes were tried on the placed database with the tree alone
-(placement parasitics, the same clock script):
+The trees below were built on the same placed database and measured with
+the same clock script and placement parasitics; the first row is the first
+tree's clock stage, the others the tree alone, and the last the new clock
+stage with its repair:
 
 ============================================= ========== ========== =========
 Tree                                          Flop min   Flop max   Skew
@@ -162,7 +164,11 @@ command wrote 15 figures to ``runs/signoff.csv``.
 The IR drop is worst at macro supply pins, where the macros' full-activity
 power enters the grid; the average drop on VDD is 6.2 mV (0.9%). Which
 part of the path (M4 pins, M4 to M5 vias, M5 straps over the macros)
-takes most of the 33 mV was not traced.
+takes most of the 33 mV was not traced. The grid gives the macros the same
+M5 straps as the cells, 0.12 um wide at a 5.4 um pitch
+(``flow/dambulla_lmse/pdn.tcl``), so a macro's current climbs through the
+few straps that cross it; a denser strap pattern over the macros is the
+first change to try.
 
 The own scripts, from the summary of ``make signoff``::
 
@@ -199,8 +205,29 @@ that also clocks the lookup port registers.
 6. Not run or not checked
 =========================
 
-The ECO stage did not complete: its incremental global route on the
-routed database ended with GRT-0116 (congestion) after repair had changed
-370 nets, and the run was stopped there. The hand-off views (``make
-views``) were not built from this run. The picture is of the final
+The ECO stage did not complete. On the routed database its repair, on
+extracted parasitics, read setup WNS +10.6 ps and hold WNS -26.5 ps and
+changed 370 nets. Its incremental global route then ended with GRT-0116
+(congestion). With ``-allow_congestion`` and the global-routing stage's
+layer adjustments, the router's track assignment took about 490,000 wires,
+the whole design rather than the 370 nets, and the first pass reached
+765,815 markers at 40%: in a session opened from the routed database, the
+incremental global route gave every net new guides, which the detailed
+router routed again on top of the old wires. This matches an OpenROAD report
+(issue 5980, "grt: ensure only modified nets are rerouted", pull request
+5997): when a database is loaded for post-route repair, the incremental
+global router takes every net as modified. That try was stopped after
+15 minutes and not committed. The next try keeps the old wires and guides
+apart as the sign-off command's closing notes describe (``signoff help
+closing``, ECOs) (destroying the wires and
+keeping the guides, or marking only the changed nets for routing).
+The hand-off views were built after the run from its final database
+(``make views``: 948 pins, 1,344 timing arcs in each Liberty model)::
+
+  views: ff setup WNS 245.6 ps, hold WNS -25.5 ps with the views' constraints
+  views: ss setup WNS 18.0 ps, hold WNS -23.6 ps with the views' constraints
+
+These slacks come from the constraints without driving cells, so they
+differ from the sign-off run's; the models were not read back into a
+top-level timing run. The picture is of the final
 database's cells and macros; wires are not drawn.
