@@ -426,8 +426,10 @@ centre 147 - 2 x 30.7 = about 85 um wide. The regions are listed below.
 ================ ============================================================
 Region           Contents
 ================ ============================================================
-West column,     Eight device-ID banks in two stacks of four, 4 x 42 = 168 um
-31 um            tall, at the top of the column. The west stack is mirrored
+West column,     Eight device-ID banks in two stacks of four, 4 x 42 um and
+31 um            three gaps of 0.096 um (168.3 um) tall, at the top of the
+                 column. The gaps keep the M4 spacing to a bank's lowest
+                 pin. The west stack is mirrored
                  and flush with the west edge, and the 14 um channel between
                  the stacks holds the bank arbiters, the lookup pipeline, the
                  scan read registers and the lookup port registers. The strip
@@ -480,8 +482,10 @@ cross them.
 =============
 
 Signals route on M1 to M7, and M8 and M9 carry power only. The grid has M1
-rails, M5 and M6 straps over the whole core including the macros, which
-connect through their M4 pins, and an M8 and M9 mesh. The supplies enter
+and M2 rails, M5 and M6 straps at a 5.4 um pitch over the whole core, M7
+straps at 10.8 um, and an M8 and M9 mesh. Over each macro the M5 straps
+are twice as dense (2.16 um pitch) and connect the macro's M4 supply pins
+to the core's M6 straps. The supplies enter
 from M9 at the bump pitch given in the integration notes, and sign-off
 takes them as the power sources.
 

@@ -36,14 +36,16 @@ proc cell_states {block} {
 }
 set before [cell_states $block]
 
-global_route -start_incremental
-
+# The margins cover the change of parasitics when the nets are routed
+# again below: in run r04 this repair read setup +10.6 ps where sign-off
+# read -6.9 ps on the same database
 set hold_cells          {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R}
-set hold_margin         5
+set setup_margin        10
+set hold_margin         10
 set hold_buffer_percent 15
 
 repair_design
-repair_timing -setup -max_iterations $repair_iterations
+repair_timing -setup -setup_margin $setup_margin -max_iterations $repair_iterations
 unset_case_analysis [get_ports dft_scan_en]
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
@@ -65,29 +67,34 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets on a new, resized or moved cell lose their wires and are routed again
+# Every net is routed again. Opened from a routed database, the incremental
+# global router takes every net as modified (OpenROAD issue 5980), and in
+# run r04 the detailed router then routed the whole design again on top of
+# the old wires (765,815 markers at 40% of the first pass). So the old
+# wires are removed and the design is routed afresh from new guides, with
+# the global-routing stage's layer adjustments; placement is unchanged but
+# for the repair's cells.
 set after [cell_states $block]
-set nets {}
+set changed 0
 dict for {name state} $after {
   if {![dict exists $before $name] || [dict get $before $name] ne $state} {
-    foreach pin [[$block findInst $name] getITerms] {
-      set net [$pin getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
+    incr changed
   }
 }
-set touched 0
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} {
+set cleared 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    incr touched
+    incr cleared
   }
 }
-puts "eco: [dict size $nets] nets on changed cells, $touched lose their wires"
+puts "eco: $changed new, resized or moved cells; $cleared nets lose their wires"
 
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
+set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/congestion_eco.rpt
 
 # Passes are capped as in the routing stage
 detailed_route -droute_end_iter 10 -or_seed 42 -verbose 1 \

@@ -48,7 +48,7 @@ set core_width [expr {sqrt($core_area / $aspect)}]
 # The north row (device column, context pair, domain pair) and the south
 # filter pairs set the least width, the device stacks the least height
 set least_width  [expr {max(2 * $ram_pair + $qctx_pair, $ram_pair + $channel + 2 * $filter_pair + $stage_pair)}]
-set least_height [expr {4 * $ram_height + $channel}]
+set least_height [expr {4 * $ram_height + 3 * $stack_gap + $channel}]
 set core_width  [snap_up [expr {max($core_width, $least_width)}] 0.432]
 set core_height [snap_up [expr {max($aspect * $core_width, $least_height)}] 2.16]
 
@@ -64,7 +64,7 @@ source $platform/openRoad/make_tracks.tcl
 # ----------------------------------------------------------------------------
 
 # Device-ID banks: west column, top of the edge, stacks listed bottom up
-set column_bottom [expr {$core_height - 4 * $ram_height}]
+set column_bottom [expr {$core_height - 4 * $ram_height - 3 * $stack_gap}]
 place_facing_pair [lreverse [lrange $dev 0 3]] [lreverse [lrange $dev 4 7]] 0 $column_bottom
 
 # Queue context and domain-ID pairs: north edge, east of the device column

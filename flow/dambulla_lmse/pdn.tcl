@@ -50,10 +50,16 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Macros
 # ----------------------------------------------------------------------------
 
-# The macros take the core's M5 straps through their M4 supply pins
+# The macros take M5 straps of their own, twice as dense as the core's, and
+# reach the core's M6 from them. With the core's 5.4 um pitch an 8.36 um
+# wide macro met one or two straps of each supply, so its whole current
+# climbed through them: in run r04 the static drop peaked at 4.77% on macro
+# supply pins, against 0.9% on average
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 puts "pdn: [llength [[[ord::get_db_block] findNet VDD] getSWires]] VDD and [llength [[[ord::get_db_block] findNet VSS] getSWires]] VSS special wires"

@@ -73,6 +73,7 @@ set channel        14.0
 set macro_halo     1.0
 set mouth_depth    4.0
 set track_grid     0.048
+set stack_gap      0.096
 set tap_cell       TAPCELL_ASAP7_75t_R
 set tap_distance   25
 set scan_master    SDFHx1_ASAP7_75t_R

@@ -33,16 +33,20 @@ proc macro_size {inst} {
 }
 
 # Stack macros upward from (x, y) in core coordinates; each bottom edge is
-# raised onto the M4 track grid so the pins on the left edge sit on track
+# raised onto the M4 track grid so the pins on the left edge sit on track.
+# Stacked macros stand stack_gap apart: a device-ID bank's rd_out[0] pin
+# lies 48 nm above its bottom edge, and flush on the bank below it no wire
+# could reach the pin at the 72 nm that M4 keeps from the obstruction
+# (six spacing markers in run r04)
 proc place_stack {insts x y orient} {
-  global core_x core_y track_grid
+  global core_x core_y track_grid stack_gap
   foreach inst $insts {
     lassign [macro_size $inst] width height
     set bottom [snap_up [expr {$core_y + $y}] $track_grid]
     place_macro -macro_name [$inst getName] -location [list [expr {$core_x + $x}] $bottom] \
       -orientation $orient
     $inst setPlacementStatus FIRM
-    set y [expr {$bottom + $height - $core_y}]
+    set y [expr {$bottom + $height + $stack_gap - $core_y}]
   }
 }
 
