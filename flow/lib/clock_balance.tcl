@@ -99,9 +99,13 @@ proc clock_balance_groups {block macro_clock_pins} {
   return $groups
 }
 
-# Earliest and latest arrival of each group, and the latest of all
-proc clock_balance_measure {groups} {
-  estimate_parasitics -placement
+# Earliest and latest arrival of each group, and the latest of all. The
+# parasitics are estimated from placement unless the caller has extracted
+# them from the routed layout
+proc clock_balance_measure {groups {estimate 1}} {
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
   sta::worst_slack_cmd max
   set spans {}
   set top ""
@@ -131,13 +135,13 @@ proc clock_balance_measure {groups} {
 # Delay each early group with buffers in front of its gate's clock pin, a
 # chain of them where one is not enough. Each round measures again and
 # learns the delay that one buffer adds.
-proc clock_balance {block macro_clock_pins goal_ps cell max_rounds} {
+proc clock_balance {block macro_clock_pins goal_ps cell max_rounds {estimate 1}} {
   set groups [clock_balance_groups $block $macro_clock_pins]
   set gates [llength [lsearch -all -inline -not -exact [dict keys $groups] free]]
   if {$gates == 0} {
     fail "clock balance: no gated or macro group found"
   }
-  lassign [clock_balance_measure $groups] spans top
+  lassign [clock_balance_measure $groups $estimate] spans top
   set step 20.0
   set added 0
   set index 0
@@ -175,7 +179,7 @@ proc clock_balance {block macro_clock_pins goal_ps cell max_rounds} {
     if {[dict size $moved] == 0} {
       break
     }
-    lassign [clock_balance_measure $groups] spans new_top
+    lassign [clock_balance_measure $groups $estimate] spans new_top
     # the delay of one buffer, from the groups moved in this round
     set shift 0.0
     set buffers 0
