@@ -6,6 +6,7 @@ source flow/dambulla_lmse/setup.tcl
 source flow/lib/flow.tcl
 source flow/lib/timing.tcl
 source flow/lib/clock_balance.tcl
+source flow/lib/clock_gates.tcl
 set_thread_count $num_threads
 
 open_clocked_stage place 0
@@ -50,29 +51,24 @@ puts "clock: [llength $macro_pins] macro clock pins taken off the tree"
 # the flops' insertion reached 433 ps at placement, against 355 ps with
 # SLVT (1,450 cells, about 2.5% of all cells, against the 25% SLVT limit)
 set clock_buffer           BUFx12_ASAP7_75t_SL
-set clock_gate_vt          SL
 set clock_cluster_size     20
 set clock_cluster_diameter 60
+
+# Each clock gate is split into copies of at most 20 flops, placed amid
+# them, and the tree is built on the clock net alone, so that each copy
+# drives its flops without buffers. With one gate for each enable the tree
+# builder hung a tree of up to three levels below each gate and balanced
+# the gates with delay buffers: from one placement the balanced sinks lay
+# between 327 and 400 ps, against 256 to 317 ps with copies of at most 20
+# flops (278 to 340 ps with 24, 255 to 316 ps with 16)
+set gate_master            ICGx4_ASAP7_75t_SL
+set gate_group             20
 set gate_cluster_size      4
 set gate_cluster_diameter  20
 
-set swapped 0
-foreach inst [$block getInsts] {
-  set name [[$inst getMaster] getName]
-  if {[regsub {^(ICG\S+_ASAP7_75t)_R$} $name "\\1_$clock_gate_vt" fast]} {
-    set master [[ord::get_db] findMaster $fast]
-    if {$master eq "NULL"} {
-      fail "no $fast for the clock gate [$inst getName]"
-    }
-    $inst swapMaster $master
-    incr swapped
-  }
-}
-puts "clock: $swapped clock gates on $clock_gate_vt"
+split_clock_gates $block $gate_group $gate_master
 
-# The builder takes the 103 clock gates for macro sinks, and its default
-# clusters of 168 um left them on long leaf wires
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -clk_nets clk \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -macro_clustering_size $gate_cluster_size -macro_clustering_max_diameter $gate_cluster_diameter \
@@ -171,14 +167,14 @@ dict for {name pins} $macros {
 puts "clock: [dict size $macros] macro branches on [llength $leaves] ungated leaf nets"
 
 # ----------------------------------------------------------------------------
-# Gated branches
+# Balance of the groups
 # ----------------------------------------------------------------------------
 
-# The builder leaves the clock gates' groups of flops, each tight in itself,
-# spread over about 100 ps (run r04 at placement: 257 to 355 ps). Buffers
-# in front of the early gates and macro branches lift every group to within
-# the goal of the latest sink, which is never moved. The goal leaves 20 ps
-# of the 80 ps skew limit to routing.
+# The builder leaves the groups of flops behind each gate copy and each leaf
+# buffer, each tight in itself, spread over about 70 ps (246 to 316 ps at
+# placement). Buffers in front of the early groups and macro branches lift
+# every group to within the goal of the latest sink, which is never moved.
+# The goal leaves 20 ps of the 80 ps skew limit to routing.
 set_propagated_clock [all_clocks]
 set balance_goal  60
 set balance_cell  BUFx4_ASAP7_75t_SL

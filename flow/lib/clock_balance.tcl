@@ -2,13 +2,13 @@
 # clock_balance.tcl : delay the early gated branches of a built clock tree
 # ============================================================================
 #
-# The tree builder balances the clock gates' subtrees against the free
-# register tree only coarsely: the flops behind one gate land within a few
-# picoseconds of each other, but the gates' groups lie anywhere in a band of
-# about 100 ps. These procs measure every group at the slow corner and put
-# buffers in front of the clock pin of each gate whose group starts too
-# early, until no group starts more than the goal below the latest sink.
-# Each macro's own branch buffer is a group of its own, delayed alike.
+# The tree builder balances its groups only coarsely: the flops behind one
+# gate or one leaf buffer land within a few picoseconds of each other, but
+# the groups lie anywhere in a band of about 70 to 100 ps. These procs
+# measure every group at the slow corner and put buffers in front of each
+# group that starts too early (at its gate's clock pin, its leaf buffer, or
+# its flops), until no group starts more than the goal below the latest
+# sink. Each macro's own branch buffer is a group of its own, delayed alike.
 # Nothing is ever made faster, so the latest arrival is not moved.
 
 # Rising late arrival of the clock at a pin, in ps from the clock edge;
@@ -37,9 +37,13 @@ proc clock_balance_arrival {pin_name} {
 
 # The pin in front of which a sink's group is delayed: the clock pin of the
 # gate above it, through buffers and inverters, or the input of a macro's
-# own branch buffer; "free" for a flop on the ungated tree
+# own branch buffer. A flop on the ungated tree is delayed with the others
+# of its leaf: in front of the leaf buffer where that drives flops alone,
+# else by a buffer in front of the leaf net's flops ("net:" and the net).
 proc clock_balance_handle {iterm is_macro} {
   set net [$iterm getNet]
+  set leaf_net $net
+  set leaf_driver NULL
   set first 1
   while {$net ne "NULL"} {
     set driver NULL
@@ -49,7 +53,7 @@ proc clock_balance_handle {iterm is_macro} {
       }
     }
     if {$driver eq "NULL"} {
-      return free
+      break
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
@@ -63,15 +67,29 @@ proc clock_balance_handle {iterm is_macro} {
       }
     }
     if {$input eq "NULL"} {
-      return free
+      break
     }
-    if {$is_macro && $first} {
-      return "[$inst getName]/[[$input getMTerm] getName]"
+    if {$first} {
+      if {$is_macro} {
+        return "[$inst getName]/[[$input getMTerm] getName]"
+      }
+      set leaf_driver $input
     }
     set first 0
     set net [$input getNet]
   }
-  return free
+  if {$is_macro || $leaf_driver eq "NULL"} {
+    return free
+  }
+  foreach pin [$leaf_net getITerms] {
+    if {[$pin isInputSignal] && [[$pin getMTerm] getName] ne "CLK"} {
+      return "net:[$leaf_net getName]"
+    }
+    if {[$pin isInputSignal] && ![string match *DF* [[[$pin getInst] getMaster] getName]]} {
+      return "net:[$leaf_net getName]"
+    }
+  }
+  return "[[$leaf_driver getInst] getName]/[[$leaf_driver getMTerm] getName]"
 }
 
 # Groups of sink clock pins (flops and macros) by the pin that delays them
@@ -161,16 +179,29 @@ proc clock_balance {block macro_clock_pins goal_ps cell max_rounds {estimate 1}}
       if {$count == 0} {
         continue
       }
-      set handle [sta::find_pin $gate]
-      set slash [string last / $gate]
-      set owner [$block findInst [string range $gate 0 [expr {$slash - 1}]]]
+      if {[string match net:* $gate]} {
+        # the leaf net's flops, behind a buffer of their own
+        set loads [dict get $groups $gate]
+        set first_pin [lindex $loads 0]
+      } else {
+        set loads [list $gate]
+        set first_pin $gate
+      }
+      # sta::find_pin reads the database's escaped names, get_pins does not
+      set handle [lmap load $loads {sta::find_pin $load}]
+      if {"NULL" in $handle || "" in $handle} {
+        fail "clock balance: a pin of $gate is not found"
+      }
+      set slash [string last / $first_pin]
+      set owner [$block findInst [string range $first_pin 0 [expr {$slash - 1}]]]
+      set owner_pin [string range $first_pin [expr {$slash + 1}] end]
       lassign [$owner getLocation] x y
       set dbu [[$block getTech] getDbUnitsPerMicron]
       for {set i 0} {$i < $count} {incr i} {
         insert_buffer -buffer_cell $cell -load_pins $handle \
           -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
           -buffer_name clkbal_$index -net_name clkbal_net_$index
-        [[$owner findITerm [string range $gate [expr {$slash + 1}] end]] getNet] setSigType CLOCK
+        [[$owner findITerm $owner_pin] getNet] setSigType CLOCK
         incr index
         incr added
       }
@@ -190,6 +221,10 @@ proc clock_balance {block macro_clock_pins goal_ps cell max_rounds {estimate 1}}
     }
     if {$buffers > 0 && $shift > 0} {
       set step [expr {$shift / $buffers}]
+    }
+    # a buffer that moves its group by less than this has missed it
+    if {$step < 10.0} {
+      fail [format "clock balance: round %d moved its groups by %.1f ps a buffer" $round $step]
     }
     puts [format "clock balance: round %d moved %d gates, %.1f ps a buffer, latest sink %.1f ps" \
       $round [dict size $moved] $step $new_top]
