@@ -514,20 +514,35 @@ These figures rest on the abstract macro views and are estimates.
 ``clk`` enters at the middle of the west edge. The insertion delay is at
 most 350 ps to every flop and macro clock pin at SS, which matches the
 translation pipeline's tree, and the skew over all of them is within
-80 ps. The tree uses SLVT ``BUFx12`` cells, the 103 clock gates are
-swapped to their SLVT twins before the tree is built, and its wires are
-estimated on M5. With LVT buffers and RVT gates the flops' insertion
-reached 433 ps at placement; with SLVT it reached 355 ps. The tree's
-1,450 or so SLVT cells are about 2.5% of all cells, against the 25% limit.
+80 ps. The tree uses SLVT ``BUFx12`` cells and its wires are estimated on
+M5.
 
-The tree builder keeps the flops behind one clock gate within a few
-picoseconds of each other, but leaves the gates' groups spread over about
-100 ps. A balancing step (``flow/lib/clock_balance.tcl``) then measures
-every group at SS and puts ``BUFx4`` SLVT buffers in front of the clock pin
-of each gate, and of each macro's branch buffer, whose group starts more
-than 60 ps before the latest sink. The latest sink is never moved, so the
-step costs no insertion delay; the 20 ps left of the 80 ps skew limit is
-for routing.
+Synthesis gives one clock gate to each enable, 103 in all, some with 260
+flops spread over the core. The tree builder hung a tree of up to three
+levels below each such gate and balanced the gates against the free
+register tree with delay buffers, four of them ahead of the free tree's
+first level: from one placement the balanced sinks lay between 327 and
+400 ps. So before the tree is built each gate is split
+(``flow/lib/clock_gates.tcl``) into copies of at most 20 of its flops,
+cut across the longer side of their spread and each placed amid its
+group, and all become SLVT ``ICGx4``. Every copy has the gate's clock,
+enable and test-enable inputs, so every flop sees the same gated clock.
+The tree is then built on the clock net alone, so each copy drives its
+flops without buffers, and the gates stand at the level of the leaf
+buffers. From the same placement the balanced sinks lay between 256 and
+317 ps (278 to 340 ps with copies of at most 24 flops, 255 to 316 ps with
+16).
+
+The tree builder keeps the flops behind one gate copy or one leaf buffer
+within a few picoseconds of each other, but leaves these groups spread
+over about 70 ps. A balancing step (``flow/lib/clock_balance.tcl``) then
+measures every group at SS and puts ``BUFx4`` SLVT buffers in front of
+each group that starts more than 60 ps before the latest sink: at the
+clock pin of its gate copy, at the input of its leaf buffer where that
+drives flops alone, else in front of its flops on the leaf net, and at
+the input of each macro's branch buffer. The latest sink is never moved,
+so the step costs no insertion delay; the 20 ps left of the 80 ps skew
+limit is for routing.
 
 The macro clock pins are taken off the register tree before CTS, because
 the tree builder would otherwise balance them as a tree of their own. After

@@ -5,6 +5,7 @@
 source flow/dambulla_lmse/setup.tcl
 source flow/lib/flow.tcl
 source flow/lib/timing.tcl
+source flow/lib/clock_balance.tcl
 set_thread_count $num_threads
 
 open_clocked_stage route
@@ -16,8 +17,20 @@ set block [ord::get_db_block]
 # Extracted timing
 # ----------------------------------------------------------------------------
 
+# Extracted in memory, the parasitics reach only one of the session's two
+# corners: on the routed database of one run the slow corner then read
+# setup WNS +49.9 ps, and -32.3 ps from the same extraction written out
+# and read back for each corner. So each extraction is read back so.
+proc extract_corners {file} {
+  global platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $file
+  read_spef -corner ss $file
+  read_spef -corner ff $file
+}
+
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_corners $build_dir/eco_before.spef
 report_corner_timing eco_before
 
 # ----------------------------------------------------------------------------
@@ -36,9 +49,23 @@ proc cell_states {block} {
 }
 set before [cell_states $block]
 
+# ----------------------------------------------------------------------------
+# Clock balance on the extracted tree
+# ----------------------------------------------------------------------------
+
+# Routing moves the balanced groups apart (run r04: sinks within 59.5 ps at
+# placement, 97.9 ps after extraction), so the groups are balanced again on
+# the extracted parasitics, with the clock stage's goal and cell. One round
+# only: a net split by a new buffer loses its extracted parasitics, so a
+# second measurement would read the moved groups early. The buffers are
+# placed with the repair's cells and routed with every net below.
+set balance_goal 60
+set balance_cell BUFx4_ASAP7_75t_SL
+clock_balance $block {clk rclk wclk} $balance_goal $balance_cell 1 0
+report_corner_timing eco_balanced
+
 # The margins cover the change of parasitics when the nets are routed
-# again below: in run r04 this repair read setup +10.6 ps where sign-off
-# read -6.9 ps on the same database
+# again below
 set hold_cells          {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R}
 set setup_margin        10
 set hold_margin         10
@@ -107,5 +134,5 @@ puts "eco: $markers markers after detailed routing"
 
 save_stage eco
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_corners $build_dir/eco.spef
 report_corner_timing eco
