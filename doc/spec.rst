@@ -529,7 +529,10 @@ group, and all become SLVT ``ICGx4``. Every copy has the gate's clock,
 enable and test-enable inputs, so every flop sees the same gated clock.
 The tree is then built on the clock net alone, so each copy drives its
 flops without buffers, and the gates stand at the level of the leaf
-buffers. From the same placement the balanced sinks lay between 256 and
+buffers. Leaf clusters span at most 40 um: at 60 um one leaf net of 20
+flops spread over 26 x 40 um, and its flops saw 80.8 ps of clock slew at
+TT against the limit of 60 ps. The gate copies' test-enable pins are
+repaired with the scan-enable tree at the clock stage. From the same placement the balanced sinks lay between 256 and
 317 ps (278 to 340 ps with copies of at most 24 flops, 255 to 316 ps with
 16).
 

@@ -52,7 +52,12 @@ puts "clock: [llength $macro_pins] macro clock pins taken off the tree"
 # SLVT (1,450 cells, about 2.5% of all cells, against the 25% SLVT limit)
 set clock_buffer           BUFx12_ASAP7_75t_SL
 set clock_cluster_size     20
-set clock_cluster_diameter 60
+
+# Leaf clusters of up to 60 um left a leaf net of 20 flops over 26 x 40 um,
+# whose flops saw 80.8 ps of clock slew at TT (limit 60 ps). With 40 um the
+# balanced sinks also lay earlier at placement (245 to 303 ps against 256
+# to 317 ps) and took 9 balance buffers against 115
+set clock_cluster_diameter 40
 
 # Each clock gate is split into copies of at most 20 flops, placed amid
 # them, and the tree is built on the clock net alone, so that each copy
@@ -171,16 +176,26 @@ puts "clock: [dict size $macros] macro branches on [llength $leaves] ungated lea
 # ----------------------------------------------------------------------------
 
 # The builder leaves the groups of flops behind each gate copy and each leaf
-# buffer, each tight in itself, spread over about 70 ps (246 to 316 ps at
-# placement). Buffers in front of the early groups and macro branches lift
-# every group to within the goal of the latest sink, which is never moved.
+# buffer, each tight in itself, spread over 60 to 70 ps at placement.
+# Buffers in front of the early groups and macro branches lift every group
+# to within the goal of the latest sink, which is never moved.
 # The goal leaves 20 ps of the 80 ps skew limit to routing.
 set_propagated_clock [all_clocks]
 set balance_goal  60
 set balance_cell  BUFx4_ASAP7_75t_SL
 clock_balance $block $macro_clock_pins $balance_goal $balance_cell 4
 
-# The branch and balance buffers are legalised here
+# Each gate copy takes its test enable from the net of the gate it copies,
+# one leaf of the scan-enable tree, which then drove up to a dozen gates
+# across the core: 207 test-enable pins saw up to 0.48 ns of slew at SS
+# (limit 0.32 ns). Repair skips a net held by case analysis, so the scan
+# enable is freed while its tree is repaired, as at placement.
+unset_case_analysis [get_ports dft_scan_en]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports dft_scan_en]
+
+# The branch, balance and repair buffers are legalised here
 detailed_placement
 global_connect
 
