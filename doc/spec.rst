@@ -482,8 +482,8 @@ cross them.
 =============
 
 Signals route on M1 to M7, and M8 and M9 carry power only. The grid has M1
-and M2 rails, M5 and M6 straps at a 5.4 um pitch over the whole core, M7
-straps at 10.8 um, and an M8 and M9 mesh. Over each macro the M5 straps
+and M2 rails, M5 straps at a 5.4 um pitch, M6 straps at 2.7 um and M7
+straps at 5.4 um over the whole core, and an M8 and M9 mesh at 10.8 um. Over each macro the M5 straps
 are twice as dense (2.16 um pitch) and connect the macro's M4 supply pins
 to the core's M6 straps. The supplies enter
 from M9 at the bump pitch given in the integration notes, and sign-off

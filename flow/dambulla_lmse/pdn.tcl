@@ -27,10 +27,16 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# straps over cells and macros alike
+# straps over cells and macros alike. The static drop peaked at the macros'
+# supply pins (4.90% on VDD at a staging buffer in one run), where a macro's
+# current ran along the M6 straps to the next M7 strap. On that run's final
+# database, with the sign-off command's own drop analysis run by hand on
+# each grid: M6 at 2.7 um and M7 at 5.4 um took the worst drop to 2.36% on
+# VDD and 2.66% on VSS; M7 at 5.4 um alone to 2.81% and 3.13%; M6 at 2.7 um
+# alone to 3.59% on VDD; macro M5 straps at 1.08 um to 4.62%
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4  -offset 2.0
 
 # power-only mesh
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 3.0
@@ -52,9 +58,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # The macros take M5 straps of their own, twice as dense as the core's, and
 # reach the core's M6 from them. With the core's 5.4 um pitch an 8.36 um
-# wide macro met one or two straps of each supply, so its whole current
-# climbed through them: in run r04 the static drop peaked at 4.77% on macro
-# supply pins, against 0.9% on average
+# wide macro met one or two straps of each supply (run r04: 4.77% on VDD
+# and 4.50% on VSS at macro supply pins); with these, 4.90% and 3.83% in
+# the next run, whose VDD drop lay in the M6 and M7 straps above
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
