@@ -36,13 +36,17 @@ report_corner_timing global_route_before_repair
 # Repair on the routed estimate
 # ----------------------------------------------------------------------------
 
-# HB1 and HB2 only, as in the clock stage
+# HB1 and HB2 only, as in the clock stage. The margins cover the change
+# from the routed estimate to extraction: a run that ended this stage at
+# setup WNS +0.8 ps and hold WNS -17.7 ps read -13.6 ps and -4.8 ps at
+# sign-off
 set hold_cells          {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R}
-set hold_margin         5
+set setup_margin        20
+set hold_margin         15
 set hold_buffer_percent 15
 
 repair_design
-repair_timing -setup -max_iterations $repair_iterations
+repair_timing -setup -setup_margin $setup_margin -max_iterations $repair_iterations
 
 unset_case_analysis [get_ports dft_scan_en]
 unset_dont_use [get_lib_cells $hold_cells]
@@ -61,7 +65,7 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/congest
 # buffers, so the hold buffers stay.
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -skip_buffer_removal -max_iterations $repair_iterations
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -max_iterations $repair_iterations
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
