@@ -118,11 +118,14 @@ proc clock_balance_groups {block macro_clock_pins} {
 }
 
 # Earliest and latest arrival of each group, and the latest of all. The
-# parasitics are estimated from placement unless the caller has extracted
-# them from the routed layout
+# parasitics are estimated from placement (estimate 1) or from the global
+# routes (grt), or left as the caller has extracted them (0)
 proc clock_balance_measure {groups {estimate 1}} {
-  if {$estimate} {
-    estimate_parasitics -placement
+  switch -- $estimate {
+    1       { estimate_parasitics -placement }
+    grt     { estimate_parasitics -global_routing }
+    0       {}
+    default { fail "clock balance: unknown estimate '$estimate'" }
   }
   sta::worst_slack_cmd max
   set spans {}
