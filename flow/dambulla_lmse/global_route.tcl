@@ -61,7 +61,12 @@ set setup_margin        20
 set hold_margin         15
 set hold_buffer_percent 15
 
+# Repair skips a net held by case analysis, so the scan enable is freed for
+# the electrical repair: held, its tree to the clock gates' test-enable
+# pins reached 0.52 ns of slew after extraction (limit 0.32 ns)
+unset_case_analysis [get_ports dft_scan_en]
 repair_design
+set_case_analysis 0 [get_ports dft_scan_en]
 repair_timing -setup -setup_margin $setup_margin -max_iterations $repair_iterations
 
 unset_case_analysis [get_ports dft_scan_en]
@@ -80,7 +85,9 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/congest
 # -179.2 ps. Slew and setup are repaired once more without removing
 # buffers, so the hold buffers stay.
 estimate_parasitics -global_routing
+unset_case_analysis [get_ports dft_scan_en]
 repair_design
+set_case_analysis 0 [get_ports dft_scan_en]
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -max_iterations $repair_iterations
 global_route -start_incremental
 detailed_placement
