@@ -44,7 +44,12 @@ report_corner_timing global_route_before_repair
 # routes and 338.6 ps extracted. So the groups are balanced again here on
 # the global routes, with the clock stage's goal and cell; the new buffers
 # are legalised and routed with the repair's cells below.
+# After global routing, insert_buffer legalises each new buffer with the
+# detailed placer, which stopped with signal 8 (Opendp::pointOffMacro)
+# until a detailed_placement run had set it up; the cells are legal, so
+# that run moves none
 set block [ord::get_db_block]
+detailed_placement
 clock_balance $block {clk rclk wclk} 60 BUFx4_ASAP7_75t_SL 2 grt
 report_corner_timing global_route_balanced
 
