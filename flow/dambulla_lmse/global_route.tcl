@@ -5,7 +5,6 @@
 source flow/dambulla_lmse/setup.tcl
 source flow/lib/flow.tcl
 source flow/lib/timing.tcl
-source flow/lib/clock_balance.tcl
 set_thread_count $num_threads
 
 open_clocked_stage cts
@@ -32,26 +31,6 @@ global_route -congestion_iterations 100 -verbose \
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_corner_timing global_route_before_repair
-
-# ----------------------------------------------------------------------------
-# Clock balance on the global routes
-# ----------------------------------------------------------------------------
-
-# The groups balanced at placement within 60 ps came apart once routed: in
-# one run the flops lay between 242.9 and 304.4 ps at the clock stage and
-# between 229.5 and 332.1 ps after extraction (skew 109.1 ps), and two
-# device-ID banks' branches, balanced at 250 ps, read 349 ps on the global
-# routes and 338.6 ps extracted. So the groups are balanced again here on
-# the global routes, with the clock stage's goal and cell; the new buffers
-# are legalised and routed with the repair's cells below.
-# After global routing, insert_buffer legalises each new buffer with the
-# detailed placer, which stopped with signal 8 (Opendp::pointOffMacro)
-# until a detailed_placement run had set it up; the cells are legal, so
-# that run moves none
-set block [ord::get_db_block]
-detailed_placement
-clock_balance $block {clk rclk wclk} 60 BUFx4_ASAP7_75t_SL 2 grt
-report_corner_timing global_route_balanced
 
 # ----------------------------------------------------------------------------
 # Repair on the routed estimate
