@@ -581,41 +581,31 @@ flops and logic.
 10.1 Measured tree
 ------------------
 
-The tree of run r04 at the clock stage is listed below, from the
-project's clock script on the clock-stage database with placement
-parasitics and clock wires on M5. The balancing step put 30 buffers in
-front of 27 gates and one macro branch. Run r03's tree, with LVT buffers
-and no balancing, is given for comparison: its free register tree was
-delayed by four buffers ahead of its first level, and the gates' groups
-lay between 307.7 and 447.1 ps.
+The tree of run r05 is listed below from the project's clock script,
+first on the clock-stage database with placement parasitics and clock
+wires on M5, then on the final database with parasitics extracted from
+the routed wires. The clock stage split the 103 gates into 427 copies and
+put 9 balancing buffers in front of early groups.
 
 ================ ===== ============ ============ ============ ===========
-Pins             Count Min (ps)     Mean (ps)    Max (ps)     r03 max
+Pins             Count Min (ps)     Mean (ps)    Max (ps)     Extracted
+                                                              max (ps)
 ================ ===== ============ ============ ============ ===========
-Flops            9,868 295.5        324.0        354.6        447.1
-Clock gates      103   200.6        243.8        289.6        343.3
-Macro clock pins 28    295.1        312.9        337.6        406.6
+Flops            9,868 243.5        266.9        300.2        370.3
+Clock gates      427   217.3        232.0        262.1        278.2
+Macro clock pins 28    244.5        256.8        281.2        274.3
 ================ ===== ============ ============ ============ ===========
 
-The skew over flops and macro pins is 59.5 ps (r03: 139.4 ps). The
-latest flops, on the free register tree, miss the insertion limit by
-4.6 ps. Hold repair at the clock stage inserted 751 HB1 and HB2 delay
-cells (r03: 3,555 by global routing).
+At the clock stage the skew over flops and macro pins is 56.7 ps and the
+latest pin lies 50 ps inside the insertion limit. After routing the
+flops lie between 228.4 and 370.3 ps (mean 252.8 ps) and the skew is
+142.0 ps: 132 flops of the free tree's branch in the west column's
+channel, fed by long tree wires, lie over 350 ps. In run r05b (60 um
+leaf clusters, M6 and M7 straps at 5.4 and 10.8 um) the routed tree lay
+between 200.9 and 296.5 ps with 61.9 ps of skew. Hold repair at the clock
+stage of r05 inserted no delay cells; global routing inserted 1,768 with a
+15 ps margin, 2.77% of the cell area in all.
 
-After routing, with parasitics extracted from the final database of run
-r04, the same script gives the figures below. Routing moved the balanced
-groups apart: the skew is 97.9 ps and 154 flops on the latest branch of
-the free register tree, which also clocks the lookup port registers, lie
-over 350 ps. Balancing on the global-route estimate, or again after
-routing, is the next step.
-
-================ ===== ============ ============ ============
-Pins (extracted) Count Min (ps)     Mean (ps)    Max (ps)
-================ ===== ============ ============ ============
-Flops            9,868 280.3        311.7        378.2
-Clock gates      103   187.9        231.5        268.0
-Macro clock pins 28    290.8        303.0        322.6
-================ ===== ============ ============ ============
 
 11. Size
 ========

@@ -7,11 +7,13 @@ Dambulla-LMSE runs
 =====================
 
 Each run below was made with ``make`` from the commit it names, r01 to r03
-with 8 threads and r04 with 14 (its clock stage with 2). Timing is at SS
+with 8 threads, r04 with 14 (its clock stage with 2) and r05 with 12.
+Timing is at SS
 in the func mode with 5% OCV, 10% derate on the SRAM macros and 27 ps of
 setup uncertainty, from placement parasitics, or from the global-route
 estimate where the stage is global routing; r04's comes from the whole
-sign-off run on extracted parasitics. Hold is at FF. The SRAM macros have
+sign-off run on extracted parasitics, as do r05b's and r05's; r05a's are
+those of its global-route stage. Hold is at FF. The SRAM macros have
 a typical view only, so every figure that rests on them is an estimate.
 
 The runs are listed below. Stage is the last stage reached. Overflow is
@@ -28,6 +30,11 @@ r03   b931d20  detailed     -44.2     -0.87      -45.4  0        6     8,640 um2
                routing,
                stopped
 r04   a02d635  sign-off     -6.9      -0.018     -21.9  0        6     8,680 um2
+r05a  9123c37  detailed     -0.1      -0.0001    -23.1  0        0
+               routing,
+               stopped
+r05b  4d05372  sign-off     -13.6     -0.050     -4.8   0        0     8,554 um2
+r05   8dc7381  sign-off     +1.3      0          -40.6  0        0     8,624 um2
 ===== ======== ============ ========= ========== ====== ======== ===== ==========
 
 1. Records
@@ -40,3 +47,5 @@ r04   a02d635  sign-off     -6.9      -0.018     -21.9  0        6     8,680 um2
   sign-off groups that need no routed layout, and the own scripts
 - ``r04_routed_signoff.rst``: SLVT tree with balanced gated branches,
   routing to GDS and the first whole sign-off run
+- ``r05_clean_signoff.rst``: gap between stacked banks, split clock gates,
+  denser power grid, and the whole run from a clean checkout
