@@ -33,7 +33,9 @@ r05       66b6dd3 to 8dc7381      The clean-checkout run, in its own clone and
                                   Its clock stage was made at 04d4d44 in a
                                   copy of the folder and copied back with its
                                   stamp; the stage's inputs are the same at
-                                  8dc7381
+                                  8dc7381, and made again in the folder
+                                  afterwards (``make cts``, 12 threads) it
+                                  gave a database of the same SHA-256
 ========= ======================= ============================================
 
 Stage times of r05 with 12 threads, from an empty folder: synthesis
