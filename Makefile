@@ -355,3 +355,4 @@ clean:
 include checks/phys.mk
 include checks/checks.mk
 include checks/views.mk
+include eco/eco1/eco1.mk

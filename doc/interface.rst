@@ -259,6 +259,13 @@ Bits        Field     Description
 47:0        zero
 =========== ========= ========================================================
 
+A request is decided in one cycle, in request order. A two-word request
+is decided at the earliest in the cycle that begins at the edge that
+accepts its data word, and a one-word request in the cycle that begins at
+the edge that accepts it; the response header is valid from the next edge
+when the response link is free. A REG_WRITE is refused with BUSY, and
+changes nothing, in the cases of section 7.3.
+
 A table write is complete in the table when its response is sent. SAVE,
 RESTORE, QUIESCE and RESUME are answered once started (OK) or refused
 (BUSY), and their results are read from the result registers. SAVE and
@@ -301,9 +308,10 @@ Address Name               Type  Reset             Fields
 Address bits 4:0 of SAVE_BASE, RESTORE_BASE and LOG_BASE read as zero.
 LOG_SIZE values below 2 act as 2 and values above 20 act as 20, and read
 back as written. Writing LOG_BASE also sets the head, reserve, issue and
-tail pointers to zero, so it must be written only while no log write is
-outstanding. Some registers are read again by a running operation, and
-section 7.3 gives the outcome of a write to them during that operation.
+tail pointers to zero. Some registers are read again by a running
+operation: section 7.3 lists them, and a write of RESTORE_BASE,
+RESTORE_LINES, LOG_BASE or LOG_SIZE during its operation is refused with
+BUSY.
 
 The STATUS fields are listed below.
 
@@ -487,8 +495,8 @@ in every cycle the device-ID scan takes at most 9 x 256 = 2,304 cycles
 
 RESTORE writes an image from RESTORE_BASE, of RESTORE_LINES lines, into
 the tables for the target guest. A length below 4 or above 276 ends it at
-once with status 5. Both registers must keep their values until the
-restore has ended (sections 7.3 and 7.4).
+once with status 5. Both registers keep their values until the restore
+has ended, because a write of either is refused meanwhile (section 7.3).
 
 The verify pass reads the whole image and checks the header magic and
 version, the trailer magic, the trailer's line count against
@@ -588,8 +596,9 @@ A register write takes effect before its response is sent. A save,
 restore, quiesce or page-write event that starts after the response has
 been taken uses the new value, and one already in progress may use
 either. The exceptions are the registers below, which a running operation
-reads again. Software must not write them during that operation, and the
-outcome of such a write is listed for verification.
+reads again. The outcome of a write during that operation is listed in
+the table. A refused write is answered with status BUSY and changes
+nothing, and may be sent again.
 
 =================== ========================= ================================
 Register            Read again                Outcome of a write during the
@@ -598,49 +607,83 @@ Register            Read again                Outcome of a write during the
 SAVE_BASE           By a save, at each write  Bursts that start after the
                     burst                     write go to the new address,
                                               line *i* at SAVE_BASE + 32 *i*
-RESTORE_BASE        By a restore, at each     Bursts that start after the
-                    read burst                write read from the new
-                                              address, so the two passes can
-                                              read different data
-RESTORE_LINES       By a restore, at the      Section 7.4
-                    start of each pass and
+RESTORE_BASE        By a restore, at each     Refused (BUSY) in the restore
+                    read burst                window
+RESTORE_LINES       By a restore, at the      Refused (BUSY) in the restore
+                    start of each pass and    window
                     at each image line
 QUIESCE_TIMEOUT     By a stop and its drain,  The counter is compared with
                     in every cycle            the new value, so a value at or
                                               below the count gives state 4
                                               at once
-LOG_SIZE            By the log, in the full   A log line completed after the
-                    check and at each line    write goes to its slots under
-                    write                     the new size, even for entries
-                                              accepted before the write
-LOG_BASE            By the log, at each line  Entries not yet written are
-                    write                     discarded without being counted
-                                              as lost. If a log line's address
-                                              has been sent and its data has
-                                              not, every later log line is
-                                              written with the address of the
-                                              line before it, until a block
-                                              or AXI reset
+LOG_SIZE            By the log, in the full   Refused (BUSY) in the log
+                    check and at each line    window
+                    write
+LOG_BASE            By the log, at each line  Refused (BUSY) in the log
+                    write                     window
 =================== ========================= ================================
+
+The windows are judged in the cycle in which the REG_WRITE is decided
+(section 3.2).
+
+- The restore window opens in the cycle after the one in which a RESTORE
+  is decided and answered OK, and closes when RESTORE_RESULT takes that
+  restore's final status (3 to 8), after the invalidation where there is
+  one. A write decided in the cycle in which RESTORE_RESULT first holds
+  the final status is taken. A RESTORE with a length below 4 or above 276
+  has a window of one cycle. Both passes and the invalidation therefore
+  read the values that the registers held when RESTORE was accepted, and
+  every REG_WRITE of either register that follows a RESTORE in request
+  order and comes before the final status is answered BUSY.
+- The log window is open in every cycle in which LOG_RESERVE differs from
+  LOG_TAIL, because an accepted entry has not yet been answered by its
+  write response (it may wait in the line buffer, have its address or its
+  data on the AXI channels, or wait for its response), and in every cycle
+  in which a page-write event that may still reserve an entry is in the
+  filter: an event accepted one or two edges before the edge that begins
+  the cycle, of a guest whose LOG_ENABLE bit was set in the cycle that
+  begins at the edge that accepted the event. A write decided in the first
+  cycle in which neither holds is taken, and it cannot lose an entry:
+  every accepted entry has been
+  written at its own slot and answered, and the next event that can
+  reserve an entry does so under the new value. Under a steady stream of
+  logged events the window does not close. To move or resize the ring,
+  software clears the LOG_ENABLE bits, writes LOG_FLUSH, waits until
+  LOG_TAIL equals LOG_RESERVE, and then writes LOG_BASE or LOG_SIZE,
+  sending it again while it is answered BUSY.
+
+Release 1.0 of the block took these writes. Its outcomes were: for
+RESTORE_BASE, bursts that start after the write read from the new address,
+so the two passes could read different data; for RESTORE_LINES, section
+7.4; for LOG_SIZE, a log line completed after the write went to its slots
+under the new size, even for entries accepted before the write; for
+LOG_BASE, entries not yet written were discarded without being counted as
+lost, and if a log line's address had been sent and its data had not,
+every later log line was written with the address of the line before it,
+until a block or AXI reset.
 
 7.4 RESTORE_LINES during a restore
 ----------------------------------
 
 The restore checks RESTORE_LINES against 4 and 276 only when RESTORE is
-accepted. Each pass reads as many lines as the register holds when the
-pass starts, before its first read burst. Each line is judged against the
-register as it is when the restore takes that line, after its read data
-has arrived: whether it is the trailer, whether it counts in the CRC, and
-which line count the trailer must hold.
+accepted. Because a write of RESTORE_LINES in the restore window is
+refused (section 7.3), both passes read and judge the number of lines that
+the register held when RESTORE was accepted, and no write can shorten or
+lengthen a pass. A write refused in the window changes neither the
+restore's status nor any table.
 
-A write during a pass therefore changes the restore as listed below, for a
-valid image of *N* lines and one write of a new value *M* that takes
-effect after the pass has taken its first line and before it takes line
-*N*-1. A write before a pass starts changes the number of lines that pass
-reads, and a write after the write pass has taken line *N*-1 has no effect.
+Release 1.0 took such a write. Each of its passes read as many lines as
+the register held when the pass started, and judged each line against the
+register as it was when the restore took that line: whether it is the
+trailer, whether it counts in the CRC, and which line count the trailer
+must hold. For a valid image of *N* lines and one write of a new value *M*
+after the pass had taken its first line and before it took line *N*-1,
+the outcomes were those below. A write before a pass started changed the
+number of lines that pass read, and a write after the write pass had taken
+line *N*-1 had no effect.
 
 ====== ================ =======================================================
-Pass   *M*              Outcome
+Pass   *M*              Outcome in release 1.0
 ====== ================ =======================================================
 Either *N*              No effect.
 Verify 4 to *N*-1, line Line *M*-1 is checked as the trailer, which gives

@@ -1,0 +1,90 @@
+{
+  "top": "dambulla_lmse",
+  "files": [
+    "build/eco1/src/rtl/lmse_clock_gate.sv",
+    "build/eco1/src/rtl/lmse_sram_1rw.sv",
+    "build/eco1/src/rtl/lmse_rf_1r1w.sv",
+    "build/eco1/src/rtl/lmse_crc32c.sv",
+    "build/eco1/src/rtl/lmse_table.sv",
+    "build/eco1/src/rtl/lmse_lookup.sv",
+    "build/eco1/src/rtl/lmse_scan.sv",
+    "build/eco1/src/rtl/lmse_stage.sv",
+    "build/eco1/src/rtl/lmse_restore.sv",
+    "build/eco1/src/rtl/lmse_dirty_filter.sv",
+    "build/eco1/src/rtl/lmse_dirty_log.sv",
+    "build/eco1/src/rtl/lmse_quiesce.sv",
+    "build/eco1/src/rtl/lmse_axi.sv",
+    "build/eco1/src/rtl/lmse_cfg.sv",
+    "build/eco1/src/rtl/dambulla_lmse.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "axi_aresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "dambulla_lmse_tb",
+    "files": [
+      "build/eco1/src/tb/lmse_model_pkg.sv",
+      "build/eco1/src/tb/lmse_axi_memory.sv",
+      "build/eco1/src/tb/lmse_axi_checker.sv",
+      "build/eco1/src/tb/lmse_qctl_iommu.sv",
+      "build/eco1/src/tb/dambulla_lmse_tb.sv"
+    ],
+    "inc": [
+      "build/eco1/src/tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=arbitration",
+      "+test=save_restore",
+      "+test=dirty_log",
+      "+test=filter",
+      "+test=quiesce",
+      "+test=reset_block",
+      "+test=reset_axi",
+      "+test=reset_both +seed=1",
+      "+test=config"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/eco1/src/tb/lmse_model_pkg.sv",
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram_256x128",
+    "fakeregfile_64x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/dambulla_lmse.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_save_scan_cycles",
+    "claimed": 256
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
