@@ -18,8 +18,8 @@ export FLOW_HOME
 # it only from the command line or the environment and use final otherwise
 PHYS_STAGE = $(if $(filter command line environment environment override,$(origin CHECK_STAGE)),$(CHECK_STAGE),final)
 PHYS_DB    = $(BUILD_DIR)/$(PHYS_STAGE).odb
-PHYS_OUT   = build/checks/$(PHYS_STAGE)
-PHYS_BAD   = build/checks/bad-$(PHYS_STAGE)
+PHYS_OUT   = $(CHECKS)/$(PHYS_STAGE)
+PHYS_BAD   = $(CHECKS)/bad-$(PHYS_STAGE)
 
 # Routed stages are extracted, earlier ones estimated from placement
 PHYS_PARASITICS = $(or $(CHECK_PARASITICS),$(if $(filter route final,$(PHYS_STAGE)),extract,placement))

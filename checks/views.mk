@@ -4,7 +4,7 @@
 
 STA       ?= sta -no_init -no_splash -exit
 VIEWS_DIR ?= $(BUILD_DIR)/views
-VIEWS_OUT := build/checks/views
+VIEWS_OUT ?= $(CHECKS)/views
 VIEWS_LIB := $(VIEWS_DIR)/dambulla_lmse_ss.lib
 
 .PHONY: check-views check-views-bad

@@ -639,10 +639,13 @@ The windows are judged in the cycle in which the REG_WRITE is decided
   LOG_TAIL, because an accepted entry has not yet been answered by its
   write response (it may wait in the line buffer, have its address or its
   data on the AXI channels, or wait for its response), and in every cycle
-  in which a page-write event that may still reserve an entry is in the
-  filter: an event accepted one or two edges before the edge that begins
-  the cycle, of a guest whose LOG_ENABLE bit was set in the cycle that
-  begins at the edge that accepted the event. A write decided in the first
+  in which a page-write event in the filter may still reserve an entry.
+  Such an event is of a guest whose LOG_ENABLE bit was set in the cycle
+  that begins at the edge that accepted it, and was accepted either one
+  edge before the edge that begins the cycle, or two edges before it and
+  missed in the filter with room in the ring, so that it reserves its
+  entry at the end of the cycle (section 8.1). An event that hit in the
+  filter holds the window for one cycle only. A write decided in the first
   cycle in which neither holds is taken, and it cannot lose an entry:
   every accepted entry has been
   written at its own slot and answered, and the next event that can

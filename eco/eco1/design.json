@@ -14,6 +14,7 @@
     "build/eco1/src/rtl/lmse_dirty_log.sv",
     "build/eco1/src/rtl/lmse_quiesce.sv",
     "build/eco1/src/rtl/lmse_axi.sv",
+    "build/eco1/src/rtl/lmse_write_guard.sv",
     "build/eco1/src/rtl/lmse_cfg.sv",
     "build/eco1/src/rtl/dambulla_lmse.sv"
   ],

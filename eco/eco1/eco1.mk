@@ -32,3 +32,91 @@ eco1-src:
 eco1-diff:
 	$(ECO1)/make_patch.sh rtl $(ECO1_SRC)/rtl > $(ECO1)/rtl.patch
 	$(ECO1)/make_patch.sh tb $(ECO1_SRC)/tb > $(ECO1)/tb.patch
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+
+ECO1_GUARD    := $(ECO1_SRC)/rtl/lmse_write_guard.sv
+ECO1_START    := $(BUILD_DIR)/final.odb
+ECO1_SYNTH_IN := $(ECO1_GUARD) $(BUILD_DIR)/synth.v $(ECO1)/synth_guard.tcl $(ECO1)/join_reference.py \
+                 $(ECO1)/eco1_bind.txt $(BLOCK)/setup.tcl
+ECO1_PATCH_IN := $(ECO1_START) $(ECO1)/patch.tcl $(ECO1)/eco1_patch.v $(ECO1)/eco1_bind.txt \
+                 $(SETUP) $(LIB)/timing.tcl $(LIB)/eco.tcl $(SDC)
+ECO1_ROUTE_IN := $(ECO1_BUILD)/eco_repair.odb $(BLOCK)/eco_route.tcl $(BLOCK)/eco_splice.tcl $(SETUP) \
+                 $(LIB)/eco.tcl
+ECO1_FINAL_IN := $(ECO1_BUILD)/eco.odb $(BLOCK)/final.tcl $(SETUP)
+ECO1_GDS_IN   := $(ECO1_BUILD)/final.odb flow/gds.sh
+ECO1_VIEWS_IN := $(ECO1_BUILD)/final.odb $(ECO1_BUILD)/final.gds $(BLOCK)/views.tcl $(BLOCK)/views_timing.tcl \
+                 $(BLOCK)/views_sdc.tcl $(BLOCK)/views_libs.tcl $(SETUP) $(SDC) constraints/$(DESIGN).shift.sdc
+
+define eco1_stamp
+$(ECO1_BUILD)/$(1).stamp: $(2) FORCE | $(ECO1_LOGS)
+	@sha256sum $(2) > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+endef
+
+$(ECO1_LOGS):
+	mkdir -p $@ $(ECO1_BUILD)/reports
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+.PHONY: eco1 eco1-synth eco1-gds eco1-views
+
+eco1:       $(ECO1_BUILD)/final.odb
+eco1-synth: $(ECO1_BUILD)/synth.v
+eco1-gds:   $(ECO1_BUILD)/final.gds
+eco1-views: $(ECO1_BUILD)/views/$(DESIGN)_ss.lib
+
+ECO1_ENV := BUILD_DIR=$(ECO1_BUILD)
+
+define eco1_run
+	$(ECO1_ENV) $(1) > $(ECO1_LOGS)/$(2).log 2>&1 || { tail -20 $(ECO1_LOGS)/$(2).log; exit 1; }
+	@grep -E "$(3)" $(ECO1_LOGS)/$(2).log || true
+endef
+
+$(eval $(call eco1_stamp,synth,$(ECO1_SYNTH_IN)))
+$(eval $(call eco1_stamp,patch,$(ECO1_PATCH_IN)))
+$(eval $(call eco1_stamp,route,$(ECO1_ROUTE_IN)))
+$(eval $(call eco1_stamp,final,$(ECO1_FINAL_IN)))
+$(eval $(call eco1_stamp,gds,$(ECO1_GDS_IN)))
+$(eval $(call eco1_stamp,views,$(ECO1_VIEWS_IN)))
+
+$(ECO1_GUARD): $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv) $(ECO1)/rtl.patch $(ECO1)/tb.patch
+	$(MAKE) --no-print-directory eco1-src
+
+# The reference netlist of the equivalence proof: the write guard through
+# the block's synthesis steps, joined with release 1.0's synthesis. A
+# synthesis of the whole patched copy maps both CRC-32C engines into other
+# XOR trees, whose next states the sign-off prover left undecided (64
+# registers); the reason is in the ECO's run record.
+$(ECO1_BUILD)/synth.v: $(ECO1_BUILD)/synth.stamp
+	$(call eco1_run,GUARD_FILE=$(ECO1_GUARD) GUARD_OUT=$(ECO1_BUILD)/guard.v TMPDIR=/tmp \
+	  $(YOSYS) -c $(ECO1)/synth_guard.tcl,synth_guard,Chip area)
+	$(call eco1_run,$(PYTHON) $(ECO1)/join_reference.py --frozen $(BUILD_DIR)/synth.v \
+	  --patched $(ECO1_BUILD)/guard.v --bind $(ECO1)/eco1_bind.txt --out $@,join_reference,^(reference|FAIL))
+
+# The gates put into the frozen final database, then routing of their nets
+# alone with every other net held, and the fill and final views
+$(ECO1_BUILD)/eco_repair.odb: $(ECO1_BUILD)/patch.stamp
+	$(call eco1_run,ECO1_START=$(ECO1_START) $(OPENROAD) $(ECO1)/patch.tcl,patch,^(eco1|FAIL)|eco1_placed)
+
+$(ECO1_BUILD)/eco.odb: $(ECO1_BUILD)/route.stamp
+	$(call eco1_run,$(OPENROAD) $(BLOCK)/eco_route.tcl,eco_route,^(eco|FAIL))
+	$(call eco1_run,$(OPENROAD) $(BLOCK)/eco_splice.tcl,eco_splice,^(eco|FAIL))
+
+$(ECO1_BUILD)/final.odb: $(ECO1_BUILD)/final.stamp
+	$(call eco1_run,FINAL_INPUT=eco $(OPENROAD) $(BLOCK)/final.tcl,final,^(final|FAIL))
+
+$(ECO1_BUILD)/final.gds: $(ECO1_BUILD)/gds.stamp
+	$(call eco1_run,flow/gds.sh $(ECO1_BUILD) $@,gds,^(gds|FAIL))
+
+$(ECO1_BUILD)/views/$(DESIGN)_ss.lib: $(ECO1_BUILD)/views.stamp
+	$(call eco1_run,VIEW_CORNER=ff $(OPENROAD) $(BLOCK)/views_timing.tcl,views_timing_ff,^(views|FAIL))
+	$(call eco1_run,VIEW_CORNER=ss $(OPENROAD) $(BLOCK)/views_timing.tcl,views_timing_ss,^(views|FAIL))
+	$(call eco1_run,VIEW_CORNER=ff $(OPENROAD) $(BLOCK)/views.tcl,views_ff,^(views|FAIL))
+	$(call eco1_run,VIEW_CORNER=ss $(OPENROAD) $(BLOCK)/views.tcl,views_ss,^(views|FAIL))
+	$(call eco1_run,VIEW_MODE=func $(OPENROAD) $(BLOCK)/views_sdc.tcl,views_sdc_func,^(views|FAIL))
+	$(call eco1_run,VIEW_MODE=shift $(OPENROAD) $(BLOCK)/views_sdc.tcl,views_sdc_shift,^(views|FAIL))
