@@ -61,7 +61,9 @@
       "+test=reset_block",
       "+test=reset_axi",
       "+test=reset_both +seed=1",
-      "+test=config"
+      "+test=config",
+      "+test=restore_window",
+      "+test=log_window"
     ]
   },
   "spec": "doc/interface.rst",
