@@ -414,7 +414,7 @@
  
        accepted = longint'(reserve[31:0]);
        total    = trial_events.size();
-@@ -2907,6 +3079,460 @@
+@@ -2907,6 +3079,455 @@
      endtask
  
      // ========================================================================
@@ -823,19 +823,14 @@
 +      dirty_queue = pages;
 +      wait_dirty_idle();
 +      flush_log();
-+      for (int offset = 0; offset < 2; offset++) begin
++      foreach (data_gaps[g]) begin
 +        longint last;
-+        cfg_request filler;
 +        for (int k = 0; k < 24; k++)
 +          dirty_queue.push_back(pages[k % 4]);
 +        dirty_not_before = cycle + 8;
 +        last = dirty_not_before + 24;
-+        if (offset) begin
-+          filler = cfg_issue(OP_ABORT, 0);
-+          filler.not_before = dirty_not_before;
-+        end
 +        one = '{REG_LOG_SIZE};
-+        run_stream(OP_REG_WRITE, one, 64'(11 + offset), offset ? 0 : dirty_not_before, STOP_TAKEN);
++        run_stream(OP_REG_WRITE, one, 64'(11 + g), dirty_not_before, STOP_TAKEN, data_gaps[g]);
 +        if (last_dirty_accept != last)
 +          fail($sformatf("last hit accepted at %0d, planned %0d", last_dirty_accept, last));
 +        foreach (stream[i]) begin
@@ -846,12 +841,12 @@
 +            fail($sformatf("write decided %0d cycles after the last hit answered %0d", at - last, stream[i].status));
 +          else if (at > last + 2 && stream[i].status != ST_OK)
 +            fail($sformatf("write decided %0d cycles after the last hit answered %0d", at - last, stream[i].status));
-+          else if (at == last + 2 || at == last + 3)
++          else if (at >= last + 1 && at <= last + 3)
 +            note($sformatf("write decided %0d cycles after the last hit answered %0d", at - last, stream[i].status));
 +        end
 +        reg_read(REG_LOG_SIZE, value);
-+        if (value != 64'(11 + offset))
-+          fail($sformatf("LOG_SIZE reads %0d, written %0d", value, 11 + offset));
++        if (value != 64'(11 + g))
++          fail($sformatf("LOG_SIZE reads %0d, written %0d", value, 11 + g));
 +      end
 +      if (ring.reserve != 4)
 +        fail($sformatf("hits reserved entries: reserve pointer %0d", ring.reserve));
@@ -875,7 +870,7 @@
      // Run: reset_block
      // ========================================================================
  
-@@ -3186,6 +3812,7 @@
+@@ -3186,6 +3807,7 @@
    initial begin
      int seed = 1;
      void'($value$plusargs("seed=%d", seed));
@@ -883,7 +878,7 @@
      if (!$value$plusargs("test=%s", run_name))
        run_name = "workload";
      seed_random(seed);
-@@ -3205,6 +3832,8 @@
+@@ -3205,6 +3827,8 @@
        "reset_block":  steps.run_reset_block();
        "reset_axi":    steps.run_reset_axi();
        "reset_both":   steps.run_reset_both();
