@@ -264,7 +264,7 @@
 +  endfunction
 +
 +  // An enable write may have taken effect from the cycle after its first
-+  // possible decision, so the events accepted since then are judged either way.
++  // possible decision, so events accepted since then count either way.
 +  function automatic void enable_written(cfg_request request);
 +    for (longint at = request.decided_low() + 1; at <= cycle; at++)
 +      if (event_class.exists(at))
@@ -414,7 +414,7 @@
  
        accepted = longint'(reserve[31:0]);
        total    = trial_events.size();
-@@ -2907,6 +3079,455 @@
+@@ -2907,6 +3079,452 @@
      endtask
  
      // ========================================================================
@@ -442,8 +442,9 @@
 +    endfunction
 +
 +    // Keeps four requests queued behind the first, which waits for its
-+    // release cycle and holds its data word gap cycles, so that the link decides one in every cycle it
-+    // allows, until the stop test holds. Registers are taken in turn.
++    // release cycle and holds its data word back by gap cycles, so that the
++    // link decides one in every cycle it allows, until the stop test holds.
++    // Registers are taken in turn.
 +    task automatic run_stream(bit [3:0] opcode, bit [7:0] addresses [$], bit [63:0] value, longint release_at,
 +                              int stop, int gap = 0, int bound = 3000);
 +      int n    = 0;
@@ -473,10 +474,6 @@
 +    function automatic bit pinned(cfg_request request);
 +      return request.decided_low() == request.decided_high();
 +    endfunction
-+
-+    // ========================================================================
-+    // Run: restore_window
-+    // ========================================================================
 +
 +    // The link leaves a cycle between two two-word requests, so a stream
 +    // decides a write every third cycle. Holding the first data word back
@@ -870,7 +867,7 @@
      // Run: reset_block
      // ========================================================================
  
-@@ -3186,6 +3807,7 @@
+@@ -3186,6 +3804,7 @@
    initial begin
      int seed = 1;
      void'($value$plusargs("seed=%d", seed));
@@ -878,7 +875,7 @@
      if (!$value$plusargs("test=%s", run_name))
        run_name = "workload";
      seed_random(seed);
-@@ -3205,6 +3827,8 @@
+@@ -3205,6 +3824,8 @@
        "reset_block":  steps.run_reset_block();
        "reset_axi":    steps.run_reset_axi();
        "reset_both":   steps.run_reset_both();
