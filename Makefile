@@ -320,30 +320,55 @@ OWN_CHECKS := check-scan check-reset check-clock check-cells
 RECORD     ?=
 PENDING    := signoff/pending
 
-# The own scripts run beside the command, each with its log and exit code
-signoff: gds views check-power-sources build/checks/cells/asap7_cells.v
-	mkdir -p build/signoff
-	@rm -f $(LOGS)/check-*.rc; \
+# The own scripts run beside the command, each with its log and exit code.
+# A release run passes RELEASE=--release, so that nothing may stay open.
+RELEASE ?=
+
+# $(1) configuration, $(2) build folder, $(3) checks folder, $(4) key prefix
+# of signoff/pending for the own scripts
+define signoff_block
+	mkdir -p build/signoff $(2)/logs
+	@rm -f $(2)/logs/check-*.rc; \
 	for check in $(OWN_CHECKS); do \
-	  ( $(MAKE) --no-print-directory -o $(BUILD_DIR)/final.odb $$check > $(LOGS)/$$check.log 2>&1; \
-	    echo $$? > $(LOGS)/$$check.rc ) & \
+	  ( $(MAKE) --no-print-directory -o $(2)/final.odb -o $(2)/final.v BUILD_DIR=$(2) \
+	      NETLIST=$(2)/final.v CHECKS=$(3) $$check > $(2)/logs/$$check.log 2>&1; \
+	    echo $$? > $(2)/logs/$$check.rc ) & \
 	done; \
-	set -o pipefail; $(SIGNOFF) $(RECORD) --out build/signoff/$(DESIGN) 2>&1 | tee $(LOGS)/signoff.log; \
+	set -o pipefail; signoff run signoff/$(1).toml -j $(NUM_THREADS) $(RECORD) $(RELEASE) \
+	  --out build/signoff/$(1) 2>&1 | tee $(2)/logs/signoff.log; \
 	wait
 	@failed=0; open=0; \
 	for check in $(OWN_CHECKS); do \
-	  if [ "$$(cat $(LOGS)/$$check.rc 2>/dev/null)" = 0 ]; then \
-	    echo "$$check: PASS"; \
-	  elif grep -qE "^$$check( |$$)" $(PENDING) 2>/dev/null; then \
-	    echo "$$check: FAIL, listed in $(PENDING)"; open=$$((open + 1)); \
+	  if [ "$$(cat $(2)/logs/$$check.rc 2>/dev/null)" = 0 ]; then \
+	    echo "$(1) $$check: PASS"; \
+	  elif grep -qE "^$(4)$$check( |$$)" $(PENDING) 2>/dev/null; then \
+	    echo "$(1) $$check: FAIL, listed in $(PENDING)"; open=$$((open + 1)); \
 	  else \
-	    echo "$$check: FAIL"; failed=$$((failed + 1)); \
+	    echo "$(1) $$check: FAIL"; failed=$$((failed + 1)); \
 	  fi; \
 	done; \
-	verdict=$$(tail -1 $(LOGS)/signoff.log); echo "command: $$verdict"; \
-	echo "own scripts: $$failed failed, $$open open"; \
+	verdict=$$(tail -1 $(2)/logs/signoff.log); echo "$(1) command: $$verdict"; \
+	echo "$(1) own scripts: $$failed failed, $$open open"; \
 	case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) exit 1 ;; esac; \
 	test $$failed -eq 0
+endef
+
+# Release 1.0's database is signed off first, then ECO 1 built on it and
+# signed off with its own configuration; a failure of the first does not
+# stop the second, and either fails the run
+.PHONY: signoff signoff-frozen signoff-eco1
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-frozen || status=1; \
+	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	echo "signoff: release 1.0 and ECO 1 $$( [ $$status = 0 ] && echo passed || echo failed )"; \
+	exit $$status
+
+signoff-frozen: gds views check-power-sources build/checks/cells/asap7_cells.v
+	$(call signoff_block,$(DESIGN),$(BUILD_DIR),build/checks,)
+
+signoff-eco1: eco1-gds eco1-views eco1-synth check-power-sources build/checks_eco1/cells/asap7_cells.v
+	$(call signoff_block,$(DESIGN)_eco1,$(ECO1_BUILD),build/checks_eco1,eco1-)
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -77,3 +77,53 @@ names  = ["axi_awaddr[4]", "axi_awaddr[3]", "axi_awaddr[2]", "axi_awaddr[1]", "a
 reason = "every burst starts on a 32-byte beat, so the low five address bits are zero"
 
 
+# ----------------------------------------------------------------------------
+# Frozen layout
+# ----------------------------------------------------------------------------
+
+# The ECO starts from release 1.0's final database and adds gates on its
+# nets, so nothing of the start may move or go, and the tree stays as it was
+[frozen]
+start  = "build/dambulla_lmse/final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "functional ECO 1 adds the write guard's gates beside their loads on release 1.0's layout"
+
+# Bounds on the change: 59 gates, each with a new output net, reading 82
+# nets of the start (status bit 0 among them, which also hands two loads
+# to the guard), so 141 nets are routed again
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 141
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The abutment must not move: the LEF and pin order equal release 1.0's
+[[rebuilt]]
+committed = "views/dambulla_lmse.lef"
+built     = "build/dambulla_lmse_eco1/views/dambulla_lmse.lef"
+
+[[rebuilt]]
+committed = "views/dambulla_lmse.pins"
+built     = "build/dambulla_lmse_eco1/views/dambulla_lmse.pins"
+
+[[rebuilt]]
+committed = "views/eco1/dambulla_lmse_*.lib"
+built     = "build/dambulla_lmse_eco1/views/dambulla_lmse_*.lib"
+
+[[rebuilt]]
+committed = "views/eco1/dambulla_lmse.*.sdc"
+built     = "build/dambulla_lmse_eco1/views/dambulla_lmse.*.sdc"
+
+[[rebuilt]]
+committed = "views/eco1/dambulla_lmse.clock"
+built     = "build/dambulla_lmse_eco1/views/dambulla_lmse.clock"

@@ -120,3 +120,50 @@ $(ECO1_BUILD)/views/$(DESIGN)_ss.lib: $(ECO1_BUILD)/views.stamp
 	$(call eco1_run,VIEW_CORNER=ss $(OPENROAD) $(BLOCK)/views.tcl,views_ss,^(views|FAIL))
 	$(call eco1_run,VIEW_MODE=func $(OPENROAD) $(BLOCK)/views_sdc.tcl,views_sdc_func,^(views|FAIL))
 	$(call eco1_run,VIEW_MODE=shift $(OPENROAD) $(BLOCK)/views_sdc.tcl,views_sdc_shift,^(views|FAIL))
+
+# The own scripts of the ECO run in a folder of their own
+build/checks_eco1/cells/asap7_cells.v: checks/reset_x/cell_models.sh
+	@mkdir -p $(dir $@)
+	checks/reset_x/cell_models.sh $@
+
+# The ECO's own views go to views/eco1; its LEF and pin order are compared
+# with release 1.0's in views/
+ECO1_VIEWS := $(DESIGN)_ss.lib $(DESIGN)_ss_early.lib $(DESIGN)_ff.lib $(DESIGN)_ff_early.lib \
+              $(DESIGN).func.sdc $(DESIGN).shift.sdc $(DESIGN).clock
+
+.PHONY: eco1-views-commit
+eco1-views-commit: eco1-views
+	mkdir -p views/eco1
+	cp $(addprefix $(ECO1_BUILD)/views/,$(ECO1_VIEWS)) views/eco1/
+
+# ----------------------------------------------------------------------------
+# Bad cases
+# ----------------------------------------------------------------------------
+
+# A binding to a cell of another master and a load that is not on its net
+# must each stop the patch stage, and the reference join, with their FAIL
+ECO1_BAD := $(ECO1_BUILD)/bad
+
+.PHONY: eco1-bad
+eco1-bad: $(BUILD_DIR)/synth.v $(ECO1_BUILD)/guard.v | $(ECO1_LOGS)
+	@mkdir -p $(ECO1_BAD)
+	@for case in wrong_master wrong_load; do \
+	  sed -f tests/cases/eco1_bind_$$case.sed $(ECO1)/eco1_bind.txt > $(ECO1_BAD)/$$case.txt; \
+	  cmp -s $(ECO1_BAD)/$$case.txt $(ECO1)/eco1_bind.txt && { echo "eco1: the $$case edit changed nothing"; exit 1; }; \
+	  if BUILD_DIR=$(ECO1_BAD) ECO1_START=$(BUILD_DIR)/synth.v ECO1_NETLIST_ONLY=1 ECO1_BIND=$(ECO1_BAD)/$$case.txt \
+	     $(OPENROAD) $(ECO1)/patch.tcl > $(ECO1_BAD)/$$case.log 2>&1; then \
+	    echo "eco1: the $$case binding passed the patch stage"; exit 1; \
+	  fi; \
+	done
+	@if $(PYTHON) $(ECO1)/join_reference.py --frozen $(BUILD_DIR)/synth.v --patched $(ECO1_BUILD)/guard.v \
+	   --bind $(ECO1_BAD)/wrong_load.txt --out $(ECO1_BAD)/reference.v > $(ECO1_BAD)/join.log 2>&1; then \
+	  echo "eco1: the wrong_load binding passed the reference join"; exit 1; \
+	fi
+	@grep -h "^FAIL" $(ECO1_BAD)/wrong_master.log $(ECO1_BAD)/wrong_load.log $(ECO1_BAD)/join.log
+	@grep -q "^FAIL: binding status_busy: _47545_ is AO21x1_ASAP7_75t_R, not NOR2x\*" $(ECO1_BAD)/wrong_master.log && \
+	 grep -q "^FAIL: _68737_/A is not on the net of status_busy" $(ECO1_BAD)/wrong_load.log && \
+	 grep -q "^FAIL: _68737_/A is not on the status net" $(ECO1_BAD)/join.log || \
+	  { echo "eco1: a bad binding failed for another reason"; exit 1; }
+	@echo "eco1: both bad bindings stop the patch stage and the reference join"
+
+$(ECO1_BUILD)/guard.v: $(ECO1_BUILD)/synth.v
