@@ -1,11 +1,22 @@
 --- a/tb/dambulla_lmse_tb.sv
 +++ b/tb/dambulla_lmse_tb.sv
-@@ -361,6 +361,8 @@
-         int outcome = ring.event_in(dirty_guest, dirty_page);
+@@ -351,6 +351,7 @@
+ 
+   task automatic monitor_dirty();
+     if (dirty_valid && dirty_ready && rst_n && rst_q && checks_on) begin
++      int outcome = EVENT_UNKNOWN;
+       if (ring_trial) begin
+         event_t item;
+         item.guest = dirty_guest;
+@@ -358,9 +359,10 @@
+         trial_events.push_back(item);
+         trial_edges.push_back(cycle);
+       end else begin
+-        int outcome = ring.event_in(dirty_guest, dirty_page);
++        outcome = ring.event_in(dirty_guest, dirty_page);
          outcomes[outcome]++;
        end
-+      event_class[cycle] = ring_trial || log_model_loose ? WINDOW_EITHER
-+                         : ring.enabled(dirty_guest) ? WINDOW_OPEN : WINDOW_CLOSED;
++      event_outcome[cycle] = log_model_loose ? EVENT_UNKNOWN : outcome;
        dirty_accepted++;
        last_dirty_accept = cycle;
      end
@@ -35,7 +46,7 @@
 +  // ==========================================================================
 +
 +  // log window parts by the edge that begins each cycle
-+  int     event_class [longint];
++  int     event_outcome [longint];
 +  bit     busy_strict [longint];
 +  bit     busy_loose  [longint];
 +  longint acked_q          = 0;
@@ -213,14 +224,14 @@
 +      busy_strict.delete(cycle - 4096);
 +      busy_loose.delete(cycle - 4096);
 +    end
-+    if (event_class.exists(cycle - 4096))
-+      event_class.delete(cycle - 4096);
++    if (event_outcome.exists(cycle - 4096))
++      event_outcome.delete(cycle - 4096);
 +  endtask
 +
 +  function automatic int log_state_of(longint at);
 +    int pending [2];
 +    for (int k = 0; k < 2; k++)
-+      pending[k] = event_class.exists(at - 1 - k) ? event_class[at - 1 - k] : WINDOW_CLOSED;
++      pending[k] = event_outcome.exists(at - 1 - k) ? event_window(event_outcome[at - 1 - k], k + 1) : WINDOW_CLOSED;
 +    if (!busy_strict.exists(at))
 +      return WINDOW_EITHER;
 +    return log_window_state(pending, busy_strict[at], busy_loose[at]);
@@ -267,8 +278,8 @@
 +  // possible decision, so events accepted since then count either way.
 +  function automatic void enable_written(cfg_request request);
 +    for (longint at = request.decided_low() + 1; at <= cycle; at++)
-+      if (event_class.exists(at))
-+        event_class[at] = WINDOW_EITHER;
++      if (event_outcome.exists(at))
++        event_outcome[at] = EVENT_UNKNOWN;
 +  endfunction
 +
 +  // ==========================================================================
@@ -414,7 +425,7 @@
  
        accepted = longint'(reserve[31:0]);
        total    = trial_events.size();
-@@ -2907,6 +3079,452 @@
+@@ -2907,6 +3079,510 @@
      endtask
  
      // ========================================================================
@@ -713,6 +724,37 @@
 +        fail($sformatf("fourth event accepted %0d cycles after the first, planned 3", last_dirty_accept - anchor));
 +    endtask
 +
++    // The queued events of guest 5 released after a pause, the last one
++    // accepted at last, with LOG_SIZE writes of value decided from the
++    // release on until one is taken
++    task automatic pending_stream(int gap, bit [63:0] value, output longint last);
++      bit [7:0]  one [$] = '{REG_LOG_SIZE};
++      bit [63:0] read;
++      dirty_not_before = cycle + 8;
++      last = dirty_not_before + dirty_queue.size();
++      run_stream(OP_REG_WRITE, one, value, dirty_not_before, STOP_TAKEN, gap);
++      if (last_dirty_accept != last)
++        fail($sformatf("last event accepted at %0d, planned %0d", last_dirty_accept, last));
++      reg_read(REG_LOG_SIZE, read);
++      if (read != value)
++        fail($sformatf("LOG_SIZE reads %0d, written %0d", read, value));
++    endtask
++
++    // Writes decided up to busy_through refused and from taken_from on
++    // taken; between the two either outcome
++    function automatic void check_pending(string kind, longint last, longint busy_through, longint taken_from);
++      foreach (stream[i]) begin
++        longint at = stream[i].decided_low();
++        if (!pinned(stream[i]))
++          fail($sformatf("write %0d decided in cycles %0d to %0d", i, at - last, stream[i].decided_high() - last));
++        else if (at <= busy_through && stream[i].status != ST_BUSY ||
++                 at >= taken_from && stream[i].status != ST_OK)
++          fail($sformatf("write decided %0d cycles after the last %s answered %0d", at - last, kind, stream[i].status));
++        if (pinned(stream[i]) && at >= last + 1 && (at <= last + 3 || at >= busy_through - 2 && at <= taken_from + 2))
++          note($sformatf("write decided %0d cycles after the last %s answered %0d", at - last, kind, stream[i].status));
++      end
++    endfunction
++
 +    task automatic run_log_window();
 +      longint    anchor;
 +      longint    close_at;
@@ -722,6 +764,8 @@
 +      bit [7:0]  both [$];
 +      bit [63:0] value;
 +      event_t    pages [$];
++      longint    last;
++      longint    drops;
 +
 +      enable_guest(5);
 +
@@ -807,8 +851,9 @@
 +        reg_write(REG_LOG_STATUS, 7);
 +      end
 +
-+      // Filter hits reserve nothing, yet keep the window open for two
-+      // cycles after each one; events of an unlogged guest do not.
++      // An event of a logged guest holds the window in the first cycle
++      // after it, and in the second only if it reserves an entry: a hit
++      // and a drop do not. Events of an unlogged guest hold nothing.
 +      begin_test("log_window_pending_events");
 +      setup_log(LOG_A, 10);
 +      for (int i = 0; i < 4; i++) begin
@@ -820,33 +865,57 @@
 +      dirty_queue = pages;
 +      wait_dirty_idle();
 +      flush_log();
++
++      // hits alone
 +      foreach (data_gaps[g]) begin
-+        longint last;
 +        for (int k = 0; k < 24; k++)
 +          dirty_queue.push_back(pages[k % 4]);
-+        dirty_not_before = cycle + 8;
-+        last = dirty_not_before + 24;
-+        one = '{REG_LOG_SIZE};
-+        run_stream(OP_REG_WRITE, one, 64'(11 + g), dirty_not_before, STOP_TAKEN, data_gaps[g]);
-+        if (last_dirty_accept != last)
-+          fail($sformatf("last hit accepted at %0d, planned %0d", last_dirty_accept, last));
-+        foreach (stream[i]) begin
-+          longint at = stream[i].decided_low();
-+          if (!pinned(stream[i]))
-+            fail($sformatf("write %0d decided in cycles %0d to %0d", i, at - last, stream[i].decided_high() - last));
-+          else if (at <= last + 2 && stream[i].status != ST_BUSY)
-+            fail($sformatf("write decided %0d cycles after the last hit answered %0d", at - last, stream[i].status));
-+          else if (at > last + 2 && stream[i].status != ST_OK)
-+            fail($sformatf("write decided %0d cycles after the last hit answered %0d", at - last, stream[i].status));
-+          else if (at >= last + 1 && at <= last + 3)
-+            note($sformatf("write decided %0d cycles after the last hit answered %0d", at - last, stream[i].status));
-+        end
-+        reg_read(REG_LOG_SIZE, value);
-+        if (value != 64'(11 + g))
-+          fail($sformatf("LOG_SIZE reads %0d, written %0d", value, 11 + g));
++        pending_stream(data_gaps[g], 11 + g, last);
++        check_pending("hit", last, last + 1, last + 2);
 +      end
 +      if (ring.reserve != 4)
 +        fail($sformatf("hits reserved entries: reserve pointer %0d", ring.reserve));
++
++      // hits, then one miss whose entry waits in the line buffer until the
++      // idle line is written; the tail may count the line's write response
++      // one or two edges after it
++      foreach (data_gaps[g]) begin
++        event_t item;
++        item.guest = 5;
++        item.page  = page_in_set(5, 20 + g);
++        for (int k = 0; k < 23; k++)
++          dirty_queue.push_back(pages[k % 4]);
++        dirty_queue.push_back(item);
++        pending_stream(data_gaps[g], 14 + g, last);
++        if (last_log_ack <= last + 2)
++          fail($sformatf("line of the miss answered %0d cycles after it", last_log_ack - last));
++        check_pending("miss", last, last_log_ack - 1, last_log_ack + 2);
++      end
++      if (ring.reserve != 7)
++        fail($sformatf("three misses, reserve pointer %0d", ring.reserve));
++      check_log();
++
++      // misses dropped by a full ring of four entries; LOG_SIZE values
++      // below 2 act as 2
++      setup_log(LOG_B, 2);
++      for (int i = 0; i < 4; i++)
++        queue_event(5, page_in_set(5, 30 + i));
++      wait_dirty_idle();
++      check_log();
++      drops = ring.drop_count;
++      foreach (data_gaps[g]) begin
++        for (int k = 0; k < 24; k++)
++          queue_event(5, page_in_set(5, 40 + k));
++        pending_stream(data_gaps[g], (4 - g) % 3, last);
++        check_pending("drop", last, last + 1, last + 2);
++      end
++      if (ring.reserve != 4 || ring.drop_count - drops != 72)
++        fail($sformatf("full ring: reserve pointer %0d, %0d of 72 dropped", ring.reserve, ring.drop_count - drops));
++      check_log();
++      reg_write(REG_LOG_STATUS, 7);
++      check_log_status();
++
++      // events of an unlogged guest
 +      for (int k = 0; k < 30; k++)
 +        queue_event(6, {random32(), random32()});
 +      dirty_not_before = cycle + 4;
@@ -867,7 +936,7 @@
      // Run: reset_block
      // ========================================================================
  
-@@ -3186,6 +3804,7 @@
+@@ -3186,6 +3862,7 @@
    initial begin
      int seed = 1;
      void'($value$plusargs("seed=%d", seed));
@@ -875,7 +944,7 @@
      if (!$value$plusargs("test=%s", run_name))
        run_name = "workload";
      seed_random(seed);
-@@ -3205,6 +3824,8 @@
+@@ -3205,6 +3882,8 @@
        "reset_block":  steps.run_reset_block();
        "reset_axi":    steps.run_reset_axi();
        "reset_both":   steps.run_reset_both();
@@ -972,7 +1041,15 @@
    // ==========================================================================
    // Dirty filter and log ring
    // ==========================================================================
-@@ -757,6 +721,87 @@
+@@ -569,6 +533,7 @@
+   localparam int EVENT_HIT      = 1;
+   localparam int EVENT_LOGGED   = 2;
+   localparam int EVENT_DROPPED  = 3;
++  localparam int EVENT_UNKNOWN  = 4;  // outcome not modelled
+ 
+   function automatic int filter_set(bit [7:0] guest, bit [39:0] page);
+     return int'(guest[6:0] ^ page[6:0] ^ page[13:7]);
+@@ -757,6 +722,101 @@
      endfunction
    endclass
  
@@ -1008,10 +1085,24 @@
 +    return open ? ST_BUSY : (closed ? ST_OK : ST_ANY);
 +  endfunction
 +
-+  // Log window of one cycle: events of logged guests accepted one and two
-+  // edges before it, and the reserve pointer against the tail as it may
-+  // stand in that cycle, counting write responses up to two edges before
-+  // it or up to its own edge
++  // Part of the log window that an event holds in the cycle that begins
++  // one or two edges after the edge that accepted it. Only an event that
++  // reserves an entry, one that missed with room in the ring, holds the
++  // second.
++  function automatic int event_window(int outcome, int edges);
++    if (outcome == EVENT_UNKNOWN)
++      return WINDOW_EITHER;
++    if (outcome == EVENT_DISABLED)
++      return WINDOW_CLOSED;
++    if (edges == 1 || outcome == EVENT_LOGGED)
++      return WINDOW_OPEN;
++    return WINDOW_CLOSED;
++  endfunction
++
++  // Log window of one cycle: events accepted one and two edges before it,
++  // and the reserve pointer against the tail as it may stand in that
++  // cycle, counting write responses up to two edges before it or up to its
++  // own edge
 +  function automatic int log_window_state(int pending [2], bit busy_strict, bit busy_loose);
 +    int busy = busy_strict && busy_loose ? WINDOW_OPEN : (!busy_strict && !busy_loose ? WINDOW_CLOSED : WINDOW_EITHER);
 +    if (pending[0] == WINDOW_OPEN || pending[1] == WINDOW_OPEN)
