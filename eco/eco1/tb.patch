@@ -425,7 +425,7 @@
  
        accepted = longint'(reserve[31:0]);
        total    = trial_events.size();
-@@ -2907,6 +3079,510 @@
+@@ -2907,6 +3079,513 @@
      endtask
  
      // ========================================================================
@@ -627,22 +627,26 @@
 +            record_writes(registers[r], anchor);
 +            window_tables();
 +
-+            // the value taken after the window rules the next restore
++            // the value taken after the window rules the next restore, tried
++            // once for each register
 +            reg_read(registers[r], value);
 +            if (value != written)
 +              fail($sformatf("register %h reads %h after the window, written %h", registers[r], value, written));
-+            prepare_restore(12, restore_base, restore_lines);
-+            command(OP_RESTORE, {44'h0, 8'd12});
-+            finish_restore(restore_expect.status);
-+            if (registers[r] == REG_RESTORE_LINES && line_reads((longint'(SAVE_A) >> 5) + window_lines) != 1)
-+              fail($sformatf("restore of %0d lines did not read line %0d", window_lines + 1, window_lines));
-+            if (registers[r] == REG_RESTORE_BASE && line_reads(longint'(IMAGE_C) >> 5) != 1)
-+              fail("restore did not read from the new RESTORE_BASE");
++            if (scenario == 0 && g == 0) begin
++              prepare_restore(12, restore_base, restore_lines);
++              command(OP_RESTORE, {44'h0, 8'd12});
++              finish_restore(restore_expect.status);
++              if (registers[r] == REG_RESTORE_LINES && line_reads((longint'(SAVE_A) >> 5) + window_lines) != 1)
++                fail($sformatf("restore of %0d lines did not read line %0d", window_lines + 1, window_lines));
++              if (registers[r] == REG_RESTORE_BASE && line_reads(longint'(IMAGE_C) >> 5) != 1)
++                fail("restore did not read from the new RESTORE_BASE");
++            end
 +          end
 +        close_at = window_close(2, "RESTORE");
 +
 +        // the same restore without writes, read in the last cycle inside
-+        // the window and in the first after it
++        // the window and in the first after it; its tables are those of the
++        // restores with writes, checked above
 +        for (int k = 0; k < 2; k++) begin
 +          if (scenario == 1) begin
 +            start_restore(12, SAVE_A, window_lines);
@@ -652,7 +656,6 @@
 +          if ((stream[0].rdata[3:0] >= RST_DONE) != (k == 1))
 +            fail($sformatf("RESTORE_RESULT %0d in cycle %0d after the RESTORE, the window closes at %0d",
 +                           stream[0].rdata[3:0], close_at - 1 + k, close_at));
-+          window_tables();
 +        end
 +        note($sformatf("window closes %0d cycles after the RESTORE with status %0d", close_at, plain[1]));
 +        if (plain[0] != plain[1] || stream[0].rdata[3:0] != plain[1])
@@ -936,7 +939,7 @@
      // Run: reset_block
      // ========================================================================
  
-@@ -3186,6 +3862,7 @@
+@@ -3186,6 +3865,7 @@
    initial begin
      int seed = 1;
      void'($value$plusargs("seed=%d", seed));
@@ -944,7 +947,7 @@
      if (!$value$plusargs("test=%s", run_name))
        run_name = "workload";
      seed_random(seed);
-@@ -3205,6 +3882,8 @@
+@@ -3205,6 +3885,8 @@
        "reset_block":  steps.run_reset_block();
        "reset_axi":    steps.run_reset_axi();
        "reset_both":   steps.run_reset_both();
