@@ -425,7 +425,7 @@
  
        accepted = longint'(reserve[31:0]);
        total    = trial_events.size();
-@@ -2907,6 +3079,513 @@
+@@ -2907,6 +3079,516 @@
      endtask
  
      // ========================================================================
@@ -890,9 +890,12 @@
 +          dirty_queue.push_back(pages[k % 4]);
 +        dirty_queue.push_back(item);
 +        pending_stream(data_gaps[g], 14 + g, last);
-+        if (last_log_ack <= last + 2)
-+          fail($sformatf("line of the miss answered %0d cycles after it", last_log_ack - last));
-+        check_pending("miss", last, last_log_ack - 1, last_log_ack + 2);
++        if (last_log_ack > last + 2) begin
++          check_pending("miss", last, last_log_ack - 1, last_log_ack + 2);
++        end else begin
++          fail("a write was taken before the line of the miss was answered");
++          check_pending("miss", last, last + 2, cycle);
++        end
 +      end
 +      if (ring.reserve != 7)
 +        fail($sformatf("three misses, reserve pointer %0d", ring.reserve));
@@ -939,7 +942,7 @@
      // Run: reset_block
      // ========================================================================
  
-@@ -3186,6 +3865,7 @@
+@@ -3186,6 +3868,7 @@
    initial begin
      int seed = 1;
      void'($value$plusargs("seed=%d", seed));
@@ -947,7 +950,7 @@
      if (!$value$plusargs("test=%s", run_name))
        run_name = "workload";
      seed_random(seed);
-@@ -3205,6 +3885,8 @@
+@@ -3205,6 +3888,8 @@
        "reset_block":  steps.run_reset_block();
        "reset_axi":    steps.run_reset_axi();
        "reset_both":   steps.run_reset_both();
