@@ -334,7 +334,7 @@ define signoff_block
 	      NETLIST=$(2)/final.v CHECKS=$(3) $$check > $(2)/logs/$$check.log 2>&1; \
 	    echo $$? > $(2)/logs/$$check.rc ) & \
 	done; \
-	set -o pipefail; signoff run signoff/$(1).toml -j $(NUM_THREADS) $(RECORD) $(RELEASE) \
+	set -o pipefail; signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(RECORD) $(RELEASE) \
 	  --out build/signoff/$(1) 2>&1 | tee $(2)/logs/signoff.log; \
 	wait
 	@failed=0; open=0; \
@@ -353,14 +353,23 @@ define signoff_block
 	test $$failed -eq 0
 endef
 
-# Release 1.0's database is signed off first, then ECO 1 built on it and
-# signed off with its own configuration; a failure of the first does not
-# stop the second, and either fails the run
+# Release 1.0 is built first. Its sign-off then runs beside the ECO 1
+# build, which needs only its final database and synthesis, and ECO 1 is
+# signed off last with its own configuration. A failure of one part does
+# not stop the others, and any fails the run.
+SIGNOFF_JOBS ?= $(NUM_THREADS)
+
 .PHONY: signoff signoff-frozen signoff-eco1
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-frozen || status=1; \
-	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+signoff: | $(LOGS)
+	@$(MAKE) --no-print-directory gds views synth || exit 1; \
+	( $(MAKE) --no-print-directory signoff-frozen SIGNOFF_JOBS=$$(( ($(NUM_THREADS) + 1) / 2 )) \
+	    > $(LOGS)/signoff_frozen.out 2>&1; echo $$? > $(LOGS)/signoff_frozen.rc ) & \
+	status=0; \
+	$(MAKE) --no-print-directory -o $(BUILD_DIR)/final.odb -o $(BUILD_DIR)/synth.v \
+	  eco1-gds eco1-views eco1-synth || status=1; \
+	wait; cat $(LOGS)/signoff_frozen.out; \
+	test "$$(cat $(LOGS)/signoff_frozen.rc)" = 0 || status=1; \
+	$(MAKE) --no-print-directory -o $(BUILD_DIR)/final.odb -o $(BUILD_DIR)/synth.v signoff-eco1 || status=1; \
 	echo "signoff: release 1.0 and ECO 1 $$( [ $$status = 0 ] && echo passed || echo failed )"; \
 	exit $$status
 

@@ -1,15 +1,18 @@
 .. ===========================================================================
-.. r08_release.rst : release 1.0, whole run from a clean checkout
+.. r08_release.rst : failed release attempt, whole run from a clean checkout
 .. ===========================================================================
 
-=====================================
-r08: release 1.0 from a clean checkout
-=====================================
+==================================================
+r08: failed release attempt from a clean checkout
+==================================================
 
 1. Run
 ======
 
-Run r08 is the release run of release 1.0. It was made by ``make signoff
+Run r08 was an attempt at release 1.0, and it failed: the sign-off
+command ended ``SIGNOFF FAIL`` (section 2), so r08 is not a release.
+Release 1.0 is the closing run r13 of commit 38572d3 (record
+``r09_clock_trunks.rst``, section 7). Run r08 was made by ``make signoff
 NUM_THREADS=12 RECORD=--record`` in a fresh clone of commit 4b119de
 with an empty build folder, in one go, from synthesis to GDS, the hand-off
 views and the whole sign-off run, in 73 minutes. Its

@@ -68,12 +68,13 @@ r13   38572d3  sign-off     +11.0     0          +4.6   0        0     8,627 um2
 - ``r06_clock_routing.rst``: the late west branch of the routed clock tree
   traced to the power grid, the global-routing reserve on M6 and M7, runs
   r06 and r07, and the ECO stage that keeps the wires
-- ``r08_release.rst``: release 1.0, the whole run from a clean checkout
+- ``r08_release.rst``: a release attempt from a clean checkout that
+  failed sign-off; release 1.0 is r13
 - ``r08_eco.rst``: the ECO stage's corner-spacing and parasitics faults
   fixed, and the stage run on the release run's routed database
 - ``r09_clock_trunks.rst``: the trunk into the west column rerouted in
   global routing, wide trunk wires (r09), the tree held through routing
   (r10, r11), slew repaired by the ECO stage on the routed database (r12)
-  and the closing run (r13)
+  and the closing run r13, which is release 1.0
 - ``views_r05.rst``: hand-off views built from r05's final database and
   read back in a top level

@@ -43,9 +43,9 @@ ECO1_SYNTH_IN := $(ECO1_GUARD) $(BUILD_DIR)/synth.v $(ECO1)/synth_guard.tcl $(EC
                  $(ECO1)/eco1_bind.txt $(BLOCK)/setup.tcl
 ECO1_PATCH_IN := $(ECO1_START) $(ECO1)/patch.tcl $(ECO1)/eco1_patch.v $(ECO1)/eco1_bind.txt \
                  $(SETUP) $(LIB)/timing.tcl $(LIB)/eco.tcl $(SDC)
-ECO1_ROUTE_IN := $(ECO1_BUILD)/eco_repair.odb $(BLOCK)/eco_route.tcl $(BLOCK)/eco_splice.tcl $(SETUP) \
-                 $(LIB)/eco.tcl
-ECO1_FINAL_IN := $(ECO1_BUILD)/eco.odb $(BLOCK)/final.tcl $(SETUP)
+ECO1_ROUTE_IN := $(ECO1_BUILD)/eco_repair.odb $(BLOCK)/eco_route.tcl $(BLOCK)/eco_splice.tcl $(ECO1)/widen.tcl \
+                 $(SETUP) $(LIB)/eco.tcl
+ECO1_FINAL_IN := $(ECO1_BUILD)/route/eco.odb $(BLOCK)/final.tcl $(SETUP)
 ECO1_GDS_IN   := $(ECO1_BUILD)/final.odb flow/gds.sh
 ECO1_VIEWS_IN := $(ECO1_BUILD)/final.odb $(ECO1_BUILD)/final.gds $(BLOCK)/views.tcl $(BLOCK)/views_timing.tcl \
                  $(BLOCK)/views_sdc.tcl $(BLOCK)/views_libs.tcl $(SETUP) $(SDC) constraints/$(DESIGN).shift.sdc
@@ -103,12 +103,32 @@ $(ECO1_BUILD)/synth.v: $(ECO1_BUILD)/synth.stamp
 $(ECO1_BUILD)/eco_repair.odb: $(ECO1_BUILD)/patch.stamp
 	$(call eco1_run,ECO1_START=$(ECO1_START) $(OPENROAD) $(ECO1)/patch.tcl,patch,^(eco1|FAIL)|eco1_placed)
 
-$(ECO1_BUILD)/eco.odb: $(ECO1_BUILD)/route.stamp
-	$(call eco1_run,$(OPENROAD) $(BLOCK)/eco_route.tcl,eco_route,^(eco|FAIL))
-	$(call eco1_run,$(OPENROAD) $(BLOCK)/eco_splice.tcl,eco_splice,^(eco|FAIL))
+# Routing works on copies in route/. When the splice's check finds markers
+# between the change's nets and held ones, those held nets are freed and
+# routed with the change in the next round, three rounds at most.
+ECO1_ROUTE := $(ECO1_BUILD)/route
+
+$(ECO1_ROUTE)/eco.odb: $(ECO1_BUILD)/route.stamp
+	rm -rf $(ECO1_ROUTE) && mkdir -p $(ECO1_ROUTE)/reports
+	cp $(addprefix $(ECO1_BUILD)/,eco_before.def eco_nets.txt eco_repair.odb eco_repair.def) $(ECO1_ROUTE)/
+	@for round in 1 2 3; do \
+	  log=$(ECO1_LOGS)/eco_route_$$round.log; \
+	  BUILD_DIR=$(ECO1_ROUTE) $(OPENROAD) $(BLOCK)/eco_route.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  grep -E "^(eco|FAIL)" $$log; \
+	  log=$(ECO1_LOGS)/eco_splice_$$round.log; \
+	  if BUILD_DIR=$(ECO1_ROUTE) $(OPENROAD) $(BLOCK)/eco_splice.tcl > $$log 2>&1; then \
+	    grep -E "^(eco|FAIL)" $$log; cp $$log $(ECO1_LOGS)/eco_splice.log; exit 0; \
+	  fi; \
+	  grep -E "^(eco|FAIL)" $$log; \
+	  grep -qE "^FAIL: [0-9]+ markers on the ECO's nets" $$log || { tail -20 $$log; exit 1; }; \
+	  test $$round -lt 3 || { echo "FAIL: markers on the change's nets after three routing rounds"; exit 1; }; \
+	  log=$(ECO1_LOGS)/widen_$$round.log; \
+	  BUILD_DIR=$(ECO1_ROUTE) $(OPENROAD) $(ECO1)/widen.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  grep -E "^(eco1|FAIL)" $$log; \
+	done
 
 $(ECO1_BUILD)/final.odb: $(ECO1_BUILD)/final.stamp
-	$(call eco1_run,FINAL_INPUT=eco $(OPENROAD) $(BLOCK)/final.tcl,final,^(final|FAIL))
+	$(call eco1_run,FINAL_INPUT=route/eco $(OPENROAD) $(BLOCK)/final.tcl,final,^(final|FAIL))
 
 $(ECO1_BUILD)/final.gds: $(ECO1_BUILD)/gds.stamp
 	$(call eco1_run,flow/gds.sh $(ECO1_BUILD) $@,gds,^(gds|FAIL))
@@ -167,3 +187,11 @@ eco1-bad: $(BUILD_DIR)/synth.v $(ECO1_BUILD)/guard.v | $(ECO1_LOGS)
 	@echo "eco1: both bad bindings stop the patch stage and the reference join"
 
 $(ECO1_BUILD)/guard.v: $(ECO1_BUILD)/synth.v
+
+# The new gates in red on the whole die and in the changed region
+.PHONY: eco1-image
+eco1-image: $(ECO1_BUILD)/final.odb $(ECO1)/eco1_image.py $(ECO1)/eco1_cells.tcl
+	$(ECO1_ENV) $(OPENROAD) $(ECO1)/eco1_cells.tcl
+	$(KLAYOUT) -rd def_file=$(ECO1_BUILD)/final.def -rd cells_file=$(ECO1_BUILD)/reports/eco1_cells.txt \
+	  -rd die_image=$(ECO1_BUILD)/reports/eco1_die.png -rd region_image=$(ECO1_BUILD)/reports/eco1_region.png \
+	  -r $(ECO1)/eco1_image.py

@@ -324,45 +324,93 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# The fill put back
+# The fill put back where no new gate stands. A gate takes the threshold
+# flavour of the fill under it, and the rest of that fill's place gets new
+# fill of the same flavour, so that no narrow implant strip appears.
+proc flavour {master_name} {
+  return [lindex [regexp -inline {_ASAP7_75t_(\w+)$} $master_name] 1]
+}
+
+set fill_widths {}
+foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  set master [$db findMaster ${cell}_ASAP7_75t_R]
+  lappend fill_widths [list $cell [$master getWidth]]
+}
+
 set kept 0
 set dropped {}
+set holes {}
 foreach entry $fill {
   lassign $entry name master x y orient status
   set x2 [expr {$x + [$master getWidth]}]
   set y2 [expr {$y + [$master getHeight]}]
-  set overlap 0
+  set covers {}
   foreach inst $added {
     set box [$inst getBBox]
     if {[$box xMin] < $x2 && [$box xMax] > $x && [$box yMin] < $y2 && [$box yMax] > $y} {
-      set overlap 1
-      break
+      lappend covers [list [$box xMin] [$box xMax] $inst]
     }
   }
-  if {$overlap} {
-    lappend dropped $name
+  if {[llength $covers] == 0} {
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+    incr kept
     continue
   }
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus $status
-  incr kept
-}
-set fill_masters {}
-foreach vt {R L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_masters ${cell}_ASAP7_75t_$vt
+  lappend dropped $name
+  set vt [flavour [$master getName]]
+  set start $x
+  foreach cover [lsort -integer -index 0 $covers] {
+    lassign $cover left right inst
+    set gate [$inst getMaster]
+    set twin [$db findMaster [regsub {_ASAP7_75t_\w+$} [$gate getName] _ASAP7_75t_$vt]]
+    if {$twin eq "NULL"} {
+      fail "no $vt flavour of [$gate getName]"
+    }
+    $inst swapMaster $twin
+    if {$left > $start} {
+      lappend holes [list $start $left $y $orient $vt]
+    }
+    set start [expr {max($start, $right)}]
+  }
+  if {$start < $x2} {
+    lappend holes [list $start $x2 $y $orient $vt]
   }
 }
-filler_placement -prefix eco1_fill_ $fill_masters
+
+set new_fill 0
+foreach hole $holes {
+  lassign $hole left right y orient vt
+  while {$left < $right} {
+    set placed_one 0
+    foreach pair $fill_widths {
+      lassign $pair cell width
+      if {$left + $width <= $right} {
+        set inst [odb::dbInst_create $block [$db findMaster ${cell}_ASAP7_75t_$vt] eco1_fill_$new_fill]
+        $inst setOrient $orient
+        $inst setLocation $left $y
+        $inst setPlacementStatus PLACED
+        incr new_fill
+        set left [expr {$left + $width}]
+        set placed_one 1
+        break
+      }
+    }
+    if {!$placed_one} {
+      fail "a gap of [expr {$right - $left}] database units at y $y takes no fill cell"
+    }
+  }
+}
 global_connect
 check_placement -verbose
 
 set file [open $build_dir/reports/eco1_fill_removed.txt w]
 puts $file [join $dropped \n]
 close $file
-puts "eco1: [llength $fill] fill cells taken out, $kept put back, [llength $dropped] under new gates"
+puts "eco1: [llength $fill] fill cells taken out, $kept put back, [llength $dropped] under new gates\
+  replaced by $new_fill new ones"
 
 # ----------------------------------------------------------------------------
 # Frozen cells
