@@ -90,7 +90,13 @@ reason = "functional ECO 1 adds the write guard's gates beside their loads on re
 
 # Bounds on the change: 59 gates, each with a new output net, reading 82
 # nets of the start (status bit 0 among them, which also hands two loads
-# to the guard), so 141 nets are routed again
+# to the guard), so 141 nets are routed again. A held net that the check
+# after routing finds beside them is routed with them in the next round;
+# the bound allows one such net for each new gate, 200 in all.
+[[goal]]
+figure = "cells_added"
+max    = 59
+
 [[goal]]
 figure = "cells_removed"
 max    = 0
@@ -101,7 +107,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 141
+max    = 200
 
 # ----------------------------------------------------------------------------
 # Hand-off views
