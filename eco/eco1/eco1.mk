@@ -146,16 +146,6 @@ build/checks_eco1/cells/asap7_cells.v: checks/reset_x/cell_models.sh
 	@mkdir -p $(dir $@)
 	checks/reset_x/cell_models.sh $@
 
-# The ECO's own views go to views/eco1; its LEF and pin order are compared
-# with release 1.0's in views/
-ECO1_VIEWS := $(DESIGN)_ss.lib $(DESIGN)_ss_early.lib $(DESIGN)_ff.lib $(DESIGN)_ff_early.lib \
-              $(DESIGN).func.sdc $(DESIGN).shift.sdc $(DESIGN).clock
-
-.PHONY: eco1-views-commit
-eco1-views-commit: eco1-views
-	mkdir -p views/eco1
-	cp $(addprefix $(ECO1_BUILD)/views/,$(ECO1_VIEWS)) views/eco1/
-
 # ----------------------------------------------------------------------------
 # Bad cases
 # ----------------------------------------------------------------------------

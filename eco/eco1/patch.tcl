@@ -312,6 +312,11 @@ foreach inst $added {
   $inst setPlacementStatus PLACED
 }
 
+# Two sites of room on each side of a new gate: abutted, the gates of one
+# decode left pins that the router could not reach within the end-of-line
+# rules, with held wires all round
+set_placement_padding -instances [get_cells eco1_cell_*] -left 2 -right 2
+
 set locked {}
 foreach inst [$block getInsts] {
   if {![dict exists $new_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
