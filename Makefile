@@ -48,7 +48,7 @@ VIEWS_INPUTS     := $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds $(BLOCK)/views
 # ----------------------------------------------------------------------------
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn global_place place image clock-image clock-image-bad eco-bad ci ci-function \
+.PHONY: all synth floorplan pdn global_place place image clock-image clock-image-bad eco-bad ci ci-function ci-eco1-function \
         ci-flow ci-flow-bad ci-early check-floorplan check-floorplan-bad model cts route eco final \
         signoff clean FORCE unit-timing global_route gds views power-sources check-power-sources
 
@@ -216,7 +216,7 @@ clock-image-bad: | $(LOGS)
 # ----------------------------------------------------------------------------
 
 SIGNOFF   := signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS)
-CI_STEPS  := ci-function ci-flow ci-early check-floorplan
+CI_STEPS  := ci-function ci-eco1-function ci-flow ci-early check-floorplan
 UNMATCHED := \[WARNING STA-[0-9]+\] .*(not found|no valid objects)
 
 # Steps run in order and the first failure ends the run
@@ -231,6 +231,11 @@ ci:
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
+
+# The same checks on the ECO's patched sources
+ci-eco1-function: eco1-src
+	signoff run signoff/$(DESIGN)_eco1.toml -j $(NUM_THREADS) --only lock,design,bench,mutants,coverage \
+	  --out build/signoff/ci-eco1-function
 
 # A name in the SDC that matches nothing shows as an STA warning in the log
 ci-flow: $(BUILD_DIR)/global_place.odb

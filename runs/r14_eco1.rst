@@ -1,0 +1,95 @@
+.. ===========================================================================
+.. r14_eco1.rst : functional ECO 1 and release run r14 (release 1.1)
+.. ===========================================================================
+
+================================================
+r14: functional ECO 1 and release 1.1
+================================================
+
+1. Change
+=========
+
+Functional ECO 1 refuses a ``REG_WRITE`` of ``RESTORE_BASE`` or
+``RESTORE_LINES`` in the restore window and of ``LOG_BASE`` or
+``LOG_SIZE`` in the log window (interface specification, section 7.3). It
+is made on the final database of release 1.0 (run r13, commit 38572d3),
+rebuilt from the frozen scripts, by the stages in ``eco/eco1/README.rst``.
+
+The netlist change against release 1.0, by ``eco/eco1/eco1_patch.v`` and
+``eco1_bind.txt``::
+
+  + 81 gates eco1_cell_* (11 request decode, 1 restore window,
+    64 log window, 5 refusal), 81 new nets eco1_*
+  + loads on 82 frozen nets: 13 request and status decode outputs,
+    cmd_restore, restore_busy, e2_valid, e2_enabled, log_accept,
+    log_reserve[31:0], log_tail[31:0] (QN of each register)
+  ~ _68737_/B and _47546_/C moved from the BUSY bit _13880_ (driven by
+    _47545_) to eco1_status_busy
+  - nothing removed; no register added
+
+2. Reference netlist and equivalence
+====================================
+
+Three references were tried against the patched netlist, each with
+``signoff run --only equiv``:
+
+================================= ============================================
+Reference                         Result
+================================= ============================================
+Whole patched copy, block         64 of 9,868 registers undecided (CRC-32C
+synthesis                         of the scan and restore engines), 536 s
+Whole patched copy, gates mapped  the same 64 undecided, 600 s
+one to one without ABC
+Guard synthesized alone, joined   all 6 items proved, 54 s (first netlist),
+with release 1.0's synthesis      37 s (81-gate netlist)
+================================= ============================================
+
+A change of a few gates in the configuration unit remaps the whole block:
+a structural comparison of the two syntheses found 4,946 of 9,868
+register fan-in cones changed, both CRC engines among them. The prover
+leaves the XOR trees of two different mappings of one CRC undecided, so
+the reference keeps release 1.0's synthesis and adds the guard's own. The
+sign-off command's ``rtl`` check compares the ECO's netlist with the
+patched RTL, by proof except for 84 of 32,230 compare points (the CRC
+registers among them), which rest on 20,000 random cycles.
+
+3. Layout
+=========
+
+The first netlist read the log pointers through a tree of four-input ORs.
+Routed and extracted, it reached the BUSY bit at 907 ps against 762 ps
+needed by the register enables behind it (setup WNS -145.5 ps at SS,
+TNS -58.3 ns), while the BUSY bit itself, through the new OR gate, kept
+72.9 ps of slack. The pointer compare became a tree of two-input inverting
+gates, with the refusal merged last, which brought the gate count from 59
+to 81.
+
+Routing the change's nets alone with every other net held left markers
+that the router could not clear:
+
+================================== ====== ======== ===========================
+Routing                            Nets   Session  Splice's check
+                                          markers
+================================== ====== ======== ===========================
+Nets of the change alone           141    30       26 (1 corner spacing,
+                                                   3 end-of-line spacing,
+                                                   12 end-of-line keep-out,
+                                                   9 shorts, 1 spacing)
+Held nets within 1 um of a new     2,381  13       9 (4 corner spacing, 5
+gate or 0.5 um of a rerouted pin                   end-of-line keep-out)
+also freed
+Held nets named by the markers     153    5        4, all between two
+freed (second round)                               abutted new gates
+================================== ====== ======== ===========================
+
+The routing session sees held wires as special wiring and obstructions,
+so it checks corner spacing and end-of-line rules against them otherwise
+than the splice's check, in which every net is regular. The stage
+therefore frees the held nets that the splice's markers name and routes
+again, and the new gates get two sites of room on each side, since the
+last four markers lay between two abutted gates of the decode.
+
+4. Release run r14
+==================
+
+(To be completed with the release run's figures.)
