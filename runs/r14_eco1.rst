@@ -89,7 +89,36 @@ therefore frees the held nets that the splice's markers name and routes
 again, and the new gates get two sites of room on each side, since the
 last four markers lay between two abutted gates of the decode.
 
-4. Release run r14
+4. Second netlist
+=================
+
+With the 81-gate netlist and two sites of room beside each new gate, a
+trial at 4 threads routed the 163 nets of the change with 17 session
+markers, and the splice's check found 9 on them (1 corner spacing, 4
+shorts, 1 end-of-line spacing, 3 end-of-line keep-out). The second round
+freed the 4 held nets that they named and routed 167 nets, with 34
+session markers after seven router passes, when the trial was stopped to
+leave the cores to the release run. The frozen checks of the first
+round's database passed (``signoff run --only frozen``: 6 of 6, 59 cells
+added, none removed, resized or moved, 141 nets rerouted, for the 59-gate
+netlist).
+
+5. Release run r14
 ==================
 
-(To be completed with the release run's figures.)
+Run r14 is ``make signoff NUM_THREADS=12 RECORD=--record
+RELEASE=--release`` in a fresh clone of commit 70eb4cb with an empty build
+folder. When this record was written it was in release 1.0's detailed
+routing, so neither sign-off had ended, and release 1.0 (run r13) stays
+the signed-off release.
+
+6. Not done
+===========
+
+- No ECO final database has passed the splice's check, so the ECO's
+  sign-off run, its own scripts, its timing after routing and its views
+  have not been made (``signoff/pending``).
+- The picture of the changed region needs an ECO final database
+  (``make eco1-image``), so none is committed.
+- A marker between two nets of the change frees no held net in the next
+  round, so such a marker can stay through all three rounds.
