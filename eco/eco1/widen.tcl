@@ -31,15 +31,18 @@ if {[llength $reports] == 0} {
 set freed [dict create]
 set markers 0
 set clocked 0
+set crowded {}
+set units  [$block getDbUnitsPerMicron]
+set margin [expr {$units / 2}]
 foreach report $reports {
   set channel [open $report]
   set text [read $channel]
   close $channel
-  set entries [regexp -all -inline {violation type: [^\n]*\n\s*srcs: ([^\n]*)\n} $text]
-  if {[llength $entries] != 2 * [regexp -all {violation type} $text]} {
+  set entries [regexp -all -inline {violation type: [^\n]*\n\s*srcs: ([^\n]*)\n\s*bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $text]
+  if {[llength $entries] != 6 * [regexp -all {violation type} $text]} {
     fail "unreadable marker in $report"
   }
-  foreach {all sources} $entries {
+  foreach {all sources x1 y1 x2 y2} $entries {
     set nets {}
     foreach source [regexp -all -inline {\S+} $sources] {
       if {[string match net:* $source]} {
@@ -56,6 +59,18 @@ foreach report $reports {
       continue
     }
     incr markers
+
+    # Between nets of the change alone, the held nets around both are freed
+    set held_named 0
+    foreach name $nets {
+      if {![dict exists $routed $name]} {
+        set held_named 1
+      }
+    }
+    if {!$held_named} {
+      lappend crowded [list [expr {round($x1 * $units) - $margin}] [expr {round($y1 * $units) - $margin}] \
+        [expr {round($x2 * $units) + $margin}] [expr {round($y2 * $units) + $margin}]]
+    }
     foreach name $nets {
       if {[dict exists $routed $name] || [dict exists $freed $name]} {
         continue
@@ -75,8 +90,40 @@ foreach report $reports {
     }
   }
 }
-puts "eco1: $markers markers on the change's nets, [dict size $freed] held nets freed for routing,\
-  $clocked clock nets kept"
+set around 0
+if {[llength $crowded] > 0} {
+  set path  [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL" || [$net getSigType] eq "CLOCK"
+        || [dict exists $routed [$net getName]] || [dict exists $freed [$net getName]]} {
+      continue
+    }
+    set near 0
+    set walker [odb::dbWirePathItr]
+    $walker begin $wire
+    while {!$near && [$walker getNextPath $path]} {
+      while {!$near && [$walker getNextShape $shape]} {
+        set box [$shape cget -shape]
+        foreach zone $crowded {
+          lassign $zone zx1 zy1 zx2 zy2
+          if {[$box xMin] < $zx2 && [$box xMax] > $zx1 && [$box yMin] < $zy2 && [$box yMax] > $zy1} {
+            set near 1
+            break
+          }
+        }
+      }
+    }
+    if {$near} {
+      odb::dbWire_destroy $wire
+      dict set freed [$net getName] 1
+      incr around
+    }
+  }
+}
+puts "eco1: $markers markers on the change's nets, [dict size $freed] held nets freed for routing\
+  ($around of them around [llength $crowded] markers between the change's own nets), $clocked clock nets kept"
 
 set channel [open $build_dir/eco_nets.txt w]
 puts $channel [join [concat $touched [dict keys $freed]] \n]
