@@ -11,7 +11,8 @@ set_thread_count $num_threads
 # router checks no corner spacing, and as obstructions, against which its
 # end-of-line rules differ. The splice's check, with every net regular,
 # names both nets of each marker. Every held signal net that such a marker
-# names with a net of the change is routed again in the next session.
+# names with a net of the change is routed again in the next session. A
+# marker on one net alone passes that check and frees nothing.
 # Clock nets stay held, so the tree stays as signed off.
 open_clocked_stage eco_repair
 set block [ord::get_db_block]
@@ -55,12 +56,12 @@ foreach report $reports {
         set ours 1
       }
     }
-    if {!$ours} {
+    if {!$ours || [llength [lsort -unique [regexp -all -inline {\S+} $sources]]] < 2} {
       continue
     }
     incr markers
 
-    # Between nets of the change alone, the held nets around both are freed
+    # Between two nets of the change, the held nets around both are freed
     set held_named 0
     foreach name $nets {
       if {![dict exists $routed $name]} {
