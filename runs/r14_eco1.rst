@@ -92,25 +92,42 @@ last four markers lay between two abutted gates of the decode.
 4. Second netlist
 =================
 
-With the 81-gate netlist and two sites of room beside each new gate, a
-trial at 4 threads routed the 163 nets of the change with 17 session
-markers, and the splice's check found 9 on them (1 corner spacing, 4
-shorts, 1 end-of-line spacing, 3 end-of-line keep-out). The second round
-freed the 4 held nets that they named and routed 167 nets, with 34
-session markers after seven router passes, when the trial was stopped to
-leave the cores to the release run. The frozen checks of the first
-round's database passed (``signoff run --only frozen``: 6 of 6, 59 cells
-added, none removed, resized or moved, 141 nets rerouted, for the 59-gate
-netlist).
+With the 81-gate netlist and two sites of room beside each new gate, the
+stage ran at 12 threads on release 1.0's final database rebuilt from the
+frozen scripts (the same figures came out at 4 threads):
+
+===== ====== ======== ===================================== ================
+Round Nets   Session  Splice's check                        Freed for the
+             markers                                        next round
+===== ====== ======== ===================================== ================
+1     163    17       9 (1 corner spacing, 4 shorts, 1      4 named, 67
+                      end-of-line spacing, 3 end-of-line    around markers
+                      keep-out)                             on one net
+2     234    3        1 (corner spacing, _03941_ and        81 around
+                      net10787 on M2)                       markers on one
+                                                            net
+3     315    @R3S     @R3C
+===== ====== ======== ===================================== ================
+
+The widening script counted markers on one net alone, which the splice's
+check passes, and freed the held nets around them (67 and 81 nets). It
+now counts only the markers that the check counts; on the four markers of
+an earlier second round it freed 39 nets. The bound of 244 rerouted nets
+in the ECO's goals was derived before these rounds, and round 3 routes 315.
+The frozen checks of an earlier first round's database passed (``signoff
+run --only frozen``: 6 of 6, with 59 cells added, none removed, resized or
+moved, and 141 nets rerouted, for the 59-gate netlist).
 
 5. Release run r14
 ==================
 
-Run r14 is ``make signoff NUM_THREADS=12 RECORD=--record
+Run r14 was ``make signoff NUM_THREADS=12 RECORD=--record
 RELEASE=--release`` in a fresh clone of commit 70eb4cb with an empty build
-folder. When this record was written it was in release 1.0's detailed
-routing, so neither sign-off had ended, and release 1.0 (run r13) stays
-the signed-off release.
+folder. It was stopped after 90 minutes, in release 1.0's detailed
+routing, because it could not end within the session and its cores were
+needed for the ECO's routing rounds above. Neither sign-off ran, no
+figures were recorded, and release 1.0 (run r13) stays the signed-off
+release.
 
 6. Not done
 ===========

@@ -7,7 +7,7 @@ Dambulla-LMSE runs
 =====================
 
 Each run below was made with ``make`` from the commit it names, r01 to r03
-with 8 threads, r04 with 14 (its clock stage with 2) and r05 to r13 with
+with 8 threads, r04 with 14 (its clock stage with 2) and r05 to r14 with
 12.
 Timing is at SS
 in the func mode with 5% OCV, 10% derate on the SRAM macros and 27 ps of
@@ -24,7 +24,9 @@ global-route stage, since detailed routing did not finish. r09's timing
 figures were not kept, and its marker count stayed between 417 and 474
 over five detailed-routing iterations (the table gives the highest). r10's machine was stopped during its sign-off
 run, so its figures are those of its global-route stage. r12 remade
-r11's folder from the ECO stage on.
+r11's folder from the ECO stage on. r14, the release run of release 1.1,
+was stopped in release 1.0's detailed routing; its ECO figures come from
+the stage's own runs (record ``r14_eco1.rst``).
 
 ===== ======== ============ ========= ========== ====== ======== ===== ==========
 Run   Commit   Stage        WNS (ps)  TNS (ns)   Hold   Overflow DRC   Cell area
@@ -51,6 +53,9 @@ r10   bfdbbd8  sign-off,    +20.1     0          +8.4   0        0
 r11   b0f9b14  sign-off     +11.0     0          +3.7   0        0     8,627 um2
 r12   ac7c029  sign-off     +11.0     0          +4.6   0        0     8,627 um2
 r13   38572d3  sign-off     +11.0     0          +4.6   0        0     8,627 um2
+r14   70eb4cb  detailed
+               routing,
+               stopped
 ===== ======== ============ ========= ========== ====== ======== ===== ==========
 
 1. Records
@@ -76,5 +81,7 @@ r13   38572d3  sign-off     +11.0     0          +4.6   0        0     8,627 um2
   global routing, wide trunk wires (r09), the tree held through routing
   (r10, r11), slew repaired by the ECO stage on the routed database (r12)
   and the closing run r13, which is release 1.0
+- ``r14_eco1.rst``: functional ECO 1 on release 1.0's layout, its
+  reference netlist, routing rounds and the stopped release run r14
 - ``views_r05.rst``: hand-off views built from r05's final database and
   read back in a top level
