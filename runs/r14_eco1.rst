@@ -93,8 +93,9 @@ last four markers lay between two abutted gates of the decode.
 =================
 
 With the 81-gate netlist and two sites of room beside each new gate, the
-stage ran at 12 threads on release 1.0's final database rebuilt from the
-frozen scripts (the same figures came out at 4 threads):
+stage ran at 12 threads with the scripts of commit 8c02454 on release
+1.0's final database rebuilt from the frozen scripts (round 1 gave the
+same figures at 4 threads):
 
 ===== ====== ======== ===================================== ================
 Round Nets   Session  Splice's check                        Freed for the
@@ -106,7 +107,8 @@ Round Nets   Session  Splice's check                        Freed for the
 2     234    3        1 (corner spacing, _03941_ and        81 around
                       net10787 on M2)                       markers on one
                                                             net
-3     315    @R3S     @R3C
+3     315    5        0 in 54 windows (10 on one net       -
+                      alone, which pass)
 ===== ====== ======== ===================================== ================
 
 The widening script counted markers on one net alone, which the splice's
@@ -117,6 +119,36 @@ in the ECO's goals was derived before these rounds, and round 3 routes 315.
 The frozen checks of an earlier first round's database passed (``signoff
 run --only frozen``: 6 of 6, with 59 cells added, none removed, resized or
 moved, and 141 nets rerouted, for the 59-gate netlist).
+
+The third round closed the routing, and the splice's extraction timed the
+ECO's database::
+
+  eco: 0 markers between the ECO's nets and other shapes in 54 windows
+  eco: setup WNS -251.9 ps, TNS -119758.7 ps
+  eco: hold WNS 16.1 ps at SS, 2.2 ps at FF
+
+Setup is missed through the log window, from a tail pointer register to a
+configuration register enable::
+
+  414.1 v log_tail[28]$_SDFFE_PP0P_/QN       (SDFHx1, 152.3 ps)
+  499.3 ^ eco1_cell_pointer_diff_28/Y        (XOR2x2,  85.2 ps)
+  705.1 ^ eco1_cell_diff_16_1/Y              (NAND2x1, 88.2 ps)
+  808.9 v eco1_cell_log_window_n/Y           (NOR3x1, 103.8 ps)
+ 1002.8 ^ eco1_cell_status_busy/Y            (OR2x2)
+ 1356.5 ^ cf_index[2]$_SDFFE_PP0P_/D         slack -251.9 ps
+
+``r14_eco1_gates.png`` (made by ``make eco1-image`` from the third
+round's final database) shows the 81 gates in red: a column beside the
+log's pointer registers, a group by the configuration unit, and a few
+gates near the filter.
+
+The gates of the compare stand at the centres of the pointer registers
+that they read, which lie far apart, so single-drive gates drive long
+wires (88 to 104 ps a stage), and each pointer register drives one more
+load. Hold at FF fell from +4.6 to +2.2 ps. The next step is a compact
+placement of the compare tree with stronger gates, and a repair stage
+limited to the change's own cells and nets, timed on the extracted
+database.
 
 5. Release run r14
 ==================
@@ -132,10 +164,10 @@ release.
 6. Not done
 ===========
 
-- No ECO final database has passed the splice's check, so the ECO's
-  sign-off run, its own scripts, its timing after routing and its views
-  have not been made (``signoff/pending``).
+- The ECO's final database misses setup by 251.9 ps (section 4), so its
+  sign-off run, its own scripts and its views have not been made
+  (``signoff/pending``).
 - The picture of the changed region needs an ECO final database
   (``make eco1-image``), so none is committed.
-- A marker between two nets of the change frees no held net in the next
-  round, so such a marker can stay through all three rounds.
+- The third round routed 315 nets, above the bound of 244 in the ECO's
+  goals, because the widening then counted markers on one net alone.
