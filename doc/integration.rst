@@ -583,11 +583,12 @@ SLVT cells                      25% of the cells   3.09%                        
 Release 1.1 adds functional ECO 1 to release 1.0's layout: a
 ``REG_WRITE`` of ``RESTORE_BASE``, ``RESTORE_LINES``, ``LOG_BASE`` or
 ``LOG_SIZE`` during its operation is answered BUSY and changes nothing
-(interface specification, section 7.3). The ECO adds 81 gates on free
-sites inside the core and moves no cell, pin or clock buffer, and its
-sign-off configuration compares every hand-off view built from its final
-database with the committed views of release 1.0, which therefore serve
-both releases. Section 9's figures are release 1.0's.
+(interface specification, section 7.3). The ECO adds 80 gates on free
+sites inside the core and moves no cell, pin or clock buffer. Its sign-off
+configuration compares the LEF and pin order built from its final database
+with release 1.0's, so the abutment is the same for both releases; its
+timing models, constraints and clock report are its own, in
+``views/eco1``. Section 9's figures are release 1.0's.
 
 The block is signed off. The closing run r13 rebuilt it from a clean
 checkout with an empty build folder, and the sign-off command ended

@@ -37,7 +37,7 @@ tests to sections 7.3 and 7.4 and adds the runs ``test=restore_window`` and
 =================
 
 The change to the frozen netlist is written out by hand in
-``eco1_patch.v``: 81 gates, each with a new output net. They read 82 nets
+``eco1_patch.v``: 80 gates, each with a new output net. They read 82 nets
 of the frozen netlist, named in ``eco1_bind.txt`` by the cell that drives
 each one, and the new BUSY bit takes the place of the old one at its two
 loads. No frozen cell is moved, changed or removed, and no register is
@@ -49,10 +49,18 @@ Group                          Gates  Cells
 Request decode                 11     NOR2, NAND3, NOR3, NAND2, AND2, INV,
                                       AO22
 Restore window                 1      AND2
-Log window                     64     OAI21, 32 XOR2, 30 NOR2/NAND2 in a
-                                      tree, NOR3
-Refusal and status bit         5      NOR2, NOR3, OR2
+Log window                     61     OAI21, 32 XNOR2, 28 NAND2/NOR2 in a
+                                      tree down to four signals
+Refusal and status bit         7      NOR3, OR3, NOR2, AOI211, 2 OAI21,
+                                      NAND3
 ============================== ====== =======================================
+
+The pointer compare is the late input: the pointer registers' outputs
+arrive some 400 ps into the cycle at the slow corner, and the register
+enables behind the BUSY bit need it about 350 ps later. So the decode, the
+restore window, the filter's pending event and the old BUSY bit are merged
+first (AOI211), and the compare's last four signals enter the BUSY bit
+through two gates only (OAI21 with the log register's write, then NAND3).
 
 3. Reference netlist
 ====================
@@ -74,9 +82,11 @@ itself is the sign-off command's ``rtl`` check.
 
 ``make eco1`` builds the ECO's final database in ``build/dambulla_lmse_eco1``:
 
-- ``patch.tcl`` reads release 1.0's final database, adds the gates, places
-  each at the centre of the pins that it reaches with two sites of room on
-  each side (other cells locked), replaces the fill under each gate by fill
+- ``patch.tcl`` reads release 1.0's final database and its extraction,
+  adds the gates, places each at the centre of the pins that it reaches,
+  or beside the frozen cells that ``eco1_place.txt`` names, with two sites
+  of room on each side (other cells locked), times the placed gates with
+  their wires estimated from placement, replaces the fill under each gate by fill
   of that fill's threshold flavour (the gate takes the same flavour), checks
   that no frozen cell moved, changed or went, and lists the nets whose pins
   changed for routing,
@@ -88,6 +98,16 @@ itself is the sign-off command's ``rtl`` check.
   with the change in the next round, three rounds at most,
 - ``flow/dambulla_lmse/final.tcl``, ``flow/gds.sh`` and the views scripts
   then give the final database, GDS and hand-off views, as for release 1.0.
+  ``make eco1-views-commit`` copies the ECO's timing models, constraints
+  and clock report to ``views/eco1``; its LEF and pin order are compared
+  with release 1.0's.
+
+No repair stage runs after routing. The splice's extraction times both
+corners in the functional mode and the sign-off command times both modes;
+in the run recorded in ``runs/r15_release_1_1.rst`` the change broke no
+path at either, so there was nothing to repair, and a repair limited to
+the change's own cells is not written. A change that misses timing stops
+at sign-off.
 
 ``make eco1-bad`` shows a binding to a cell of another master and a load
 pin off the status net each stopping the patch stage and the reference

@@ -41,7 +41,8 @@ ECO1_GUARD    := $(ECO1_SRC)/rtl/lmse_write_guard.sv
 ECO1_START    := $(BUILD_DIR)/final.odb
 ECO1_SYNTH_IN := $(ECO1_GUARD) $(BUILD_DIR)/synth.v $(ECO1)/synth_guard.tcl $(ECO1)/join_reference.py \
                  $(ECO1)/eco1_bind.txt $(BLOCK)/setup.tcl
-ECO1_PATCH_IN := $(ECO1_START) $(ECO1)/patch.tcl $(ECO1)/eco1_patch.v $(ECO1)/eco1_bind.txt \
+ECO1_PATCH_IN := $(ECO1_START) $(BUILD_DIR)/eco.spef $(ECO1)/patch.tcl $(ECO1)/eco1_patch.v $(ECO1)/eco1_bind.txt \
+                 $(ECO1)/eco1_place.txt \
                  $(SETUP) $(LIB)/timing.tcl $(LIB)/eco.tcl $(SDC)
 ECO1_ROUTE_IN := $(ECO1_BUILD)/eco_repair.odb $(BLOCK)/eco_route.tcl $(BLOCK)/eco_splice.tcl $(ECO1)/widen.tcl \
                  $(SETUP) $(LIB)/eco.tcl
@@ -141,6 +142,18 @@ $(ECO1_BUILD)/views/$(DESIGN)_ss.lib: $(ECO1_BUILD)/views.stamp
 	$(call eco1_run,VIEW_MODE=func $(OPENROAD) $(BLOCK)/views_sdc.tcl,views_sdc_func,^(views|FAIL))
 	$(call eco1_run,VIEW_MODE=shift $(OPENROAD) $(BLOCK)/views_sdc.tcl,views_sdc_shift,^(views|FAIL))
 
+# ECO 1's own small views, for the sign-off's [[rebuilt]] entries. Its LEF
+# and pin order are compared with release 1.0's in views/, since the change
+# must not move the abutment; the timing models, constraints and clock
+# report follow the extraction of the changed layout and are kept here.
+ECO1_VIEWS_COMMITTED := $(DESIGN)_ss.lib $(DESIGN)_ss_early.lib $(DESIGN)_ff.lib $(DESIGN)_ff_early.lib \
+                        $(DESIGN).func.sdc $(DESIGN).shift.sdc $(DESIGN).clock
+
+.PHONY: eco1-views-commit
+eco1-views-commit: eco1-views
+	mkdir -p views/eco1
+	cp $(addprefix $(ECO1_BUILD)/views/,$(ECO1_VIEWS_COMMITTED)) views/eco1/
+
 # The own scripts of the ECO run in a folder of their own
 build/checks_eco1/cells/asap7_cells.v: checks/reset_x/cell_models.sh
 	@mkdir -p $(dir $@)
@@ -185,3 +198,6 @@ eco1-image: $(ECO1_BUILD)/final.odb $(ECO1)/eco1_image.py $(ECO1)/eco1_cells.tcl
 	$(KLAYOUT) -rd def_file=$(ECO1_BUILD)/final.def -rd cells_file=$(ECO1_BUILD)/reports/eco1_cells.txt \
 	  -rd die_image=$(ECO1_BUILD)/reports/eco1_die.png -rd region_image=$(ECO1_BUILD)/reports/eco1_region.png \
 	  -r $(ECO1)/eco1_image.py
+
+# The start's extraction comes with its routed database
+$(BUILD_DIR)/eco.spef: $(BUILD_DIR)/eco.odb ;

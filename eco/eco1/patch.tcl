@@ -27,6 +27,18 @@ if {$placed} {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
   set_wire_rc -clock -layer M5
+
+  # The start's extracted parasitics, and placement estimates for each net
+  # that the change makes or reconnects, so that the placed gates are timed
+  # with their wires
+  # (the final stage adds only fill to the database that eco.spef extracts)
+  set start_spef [file join [file dirname $start] eco.spef]
+  if {![file readable $start_spef]} {
+    fail "cannot read $start_spef"
+  }
+  read_spef -corner ss $start_spef
+  read_spef -corner ff $start_spef
+  est::set_parasitics_src placement
 } else {
   # Netlist alone, for the equivalence proof before layout
   read_libraries
@@ -255,8 +267,51 @@ foreach inst $added {
   dict set new_names [$inst getName] 1
 }
 set centres [dict create]
+
+# Gates that eco1_place.txt sets beside named frozen cells keep that place
+set place_file $eco_dir/eco1_place.txt
+if {![file readable $place_file]} {
+  fail "cannot read $place_file"
+}
+set channel [open $place_file]
+set place_lines [split [read $channel] \n]
+close $channel
+set anchored [dict create]
+foreach line $place_lines {
+  set line [string trim $line]
+  if {$line eq "" || [string match #* $line]} {
+    continue
+  }
+  set fields [regexp -all -inline {\S+} $line]
+  if {[lindex $fields 0] ne "near" || [llength $fields] < 3} {
+    fail "unreadable line in $place_file: $line"
+  }
+  set gate [lindex $fields 1]
+  if {![dict exists $new_names $gate]} {
+    fail "$place_file names $gate, which is no gate of the patch"
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach name [lrange $fields 2 end] {
+    set inst [find_inst $block $name]
+    if {$inst eq "NULL" || [dict exists $new_names $name]} {
+      fail "$place_file places $gate beside $name, which is no frozen cell"
+    }
+    set box [$inst getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set count [expr {[llength $fields] - 2}]
+  dict set centres $gate [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  dict set anchored $gate 1
+}
+puts "eco1: [dict size $anchored] gates placed beside named frozen cells"
+
 for {set round 0} {$round < 8} {incr round} {
   foreach inst $added {
+    if {[dict exists $anchored [$inst getName]]} {
+      continue
+    }
     set sum_x 0
     set sum_y 0
     set count 0
@@ -479,5 +534,22 @@ puts $file [join $touched \n]
 close $file
 
 report_corner_timing eco1_placed
+
+# The paths through the change, which all end through the new BUSY bit
+set through [get_pins eco1_cell_status_busy/Y]
+report_checks -path_delay max -corner ss -through $through -group_path_count 5 -fields {slew cap fanout} \
+  -digits 1 > $build_dir/reports/eco1_placed.change.txt
+report_checks -path_delay min -corner ff -through $through -group_path_count 5 -fields {slew cap fanout} \
+  -digits 1 >> $build_dir/reports/eco1_placed.change.txt
+set slacks {}
+foreach {kind corner} {max ss min ff} {
+  set ends [find_timing_paths -through $through -path_delay $kind -corner $corner]
+  if {[llength $ends] == 0} {
+    fail "no $kind path through the new BUSY bit at [string toupper $corner]"
+  }
+  lappend slacks [format "%s %.1f ps at %s" [expr {$kind eq "max" ? "setup" : "hold"}] \
+    [get_property [lindex $ends 0] slack] [string toupper $corner]]
+}
+puts "eco1_placed: through the new BUSY bit, [join $slacks {, }]"
 save_stage eco_repair
 write_def $build_dir/eco_repair.def
