@@ -164,6 +164,9 @@ release.
 6. Not done
 ===========
 
+The items below were left open by this record. The third netlist and the
+release run that followed are in ``r15_release_1_1.rst``.
+
 - The ECO's final database misses setup by 251.9 ps (section 4), so its
   sign-off run, its own scripts and its views have not been made
   (``signoff/pending``).

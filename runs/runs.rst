@@ -7,7 +7,7 @@ Dambulla-LMSE runs
 =====================
 
 Each run below was made with ``make`` from the commit it names, r01 to r03
-with 8 threads, r04 with 14 (its clock stage with 2) and r05 to r14 with
+with 8 threads, r04 with 14 (its clock stage with 2) and r05 to r15 with
 12.
 Timing is at SS
 in the func mode with 5% OCV, 10% derate on the SRAM macros and 27 ps of
@@ -56,6 +56,8 @@ r13   38572d3  sign-off     +11.0     0          +4.6   0        0     8,627 um2
 r14   70eb4cb  detailed
                routing,
                stopped
+r15   fb464f8  sign-off,
+               running
 ===== ======== ============ ========= ========== ====== ======== ===== ==========
 
 1. Records
@@ -83,5 +85,7 @@ r14   70eb4cb  detailed
   and the closing run r13, which is release 1.0
 - ``r14_eco1.rst``: functional ECO 1 on release 1.0's layout, its
   reference netlist, routing rounds and the stopped release run r14
+- ``r15_release_1_1.rst``: ECO 1's third netlist, which meets timing, its
+  layout and views, and the release run r15 of releases 1.0 and 1.1
 - ``views_r05.rst``: hand-off views built from r05's final database and
   read back in a top level

@@ -46,13 +46,13 @@ added, so the clock tree stays as signed off.
 ============================== ====== =======================================
 Group                          Gates  Cells
 ============================== ====== =======================================
-Request decode                 11     NOR2, NAND3, NOR3, NAND2, AND2, INV,
+Request decode                 10     NOR2, NAND3, NOR3, NAND2, AND2, INV,
                                       AO22
-Restore window                 1      AND2
-Log window                     61     OAI21, 32 XNOR2, 28 NAND2/NOR2 in a
+Restore window                 2      NAND2, NAND3 (window and register)
+Log window                     62     OAI21 and BUFx4f (the filter's pending
+                                      event), 32 XNOR2, 28 NAND2/NOR2 in a
                                       tree down to four signals
-Refusal and status bit         7      NOR3, OR3, NOR2, AOI211, 2 OAI21,
-                                      NAND3
+Refusal and status bit         6      2 NOR3, AOI211, 2 OAI21, NAND3
 ============================== ====== =======================================
 
 The pointer compare is the late input: the pointer registers' outputs
