@@ -111,6 +111,7 @@ at sign-off.
 
 ``make eco1-bad`` shows a binding to a cell of another master and a load
 pin off the status net each stopping the patch stage and the reference
-join. ``make eco1-image`` draws the new gates on the die and in the
+join, and a gate of ``eco1_place.txt`` set beside another new gate in
+place of a frozen cell stopping the patch stage. ``make eco1-image`` draws the new gates on the die and in the
 changed region. ``signoff/dambulla_lmse_eco1.toml`` is the ECO's sign-off
 configuration, and ``make signoff`` signs off release 1.0 and then ECO 1.

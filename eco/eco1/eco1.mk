@@ -164,7 +164,8 @@ build/checks_eco1/cells/asap7_cells.v: checks/reset_x/cell_models.sh
 # ----------------------------------------------------------------------------
 
 # A binding to a cell of another master and a load that is not on its net
-# must each stop the patch stage, and the reference join, with their FAIL
+# must each stop the patch stage, and the reference join, with their FAIL;
+# so must a gate of eco1_place.txt set beside a new gate, not a frozen cell
 ECO1_BAD := $(ECO1_BUILD)/bad
 
 .PHONY: eco1-bad
@@ -178,16 +179,25 @@ eco1-bad: $(BUILD_DIR)/synth.v $(ECO1_BUILD)/guard.v | $(ECO1_LOGS)
 	    echo "eco1: the $$case binding passed the patch stage"; exit 1; \
 	  fi; \
 	done
+	@sed -f tests/cases/eco1_place_wrong_cell.sed $(ECO1)/eco1_place.txt > $(ECO1_BAD)/wrong_cell.txt; \
+	cmp -s $(ECO1_BAD)/wrong_cell.txt $(ECO1)/eco1_place.txt && { echo "eco1: the wrong_cell edit changed nothing"; exit 1; }; \
+	if BUILD_DIR=$(ECO1_BAD) ECO1_START=$(BUILD_DIR)/synth.v ECO1_NETLIST_ONLY=1 ECO1_PLACE=$(ECO1_BAD)/wrong_cell.txt \
+	   $(OPENROAD) $(ECO1)/patch.tcl > $(ECO1_BAD)/wrong_cell.log 2>&1; then \
+	  echo "eco1: the wrong_cell placement passed the patch stage"; exit 1; \
+	fi
 	@if $(PYTHON) $(ECO1)/join_reference.py --frozen $(BUILD_DIR)/synth.v --patched $(ECO1_BUILD)/guard.v \
 	   --bind $(ECO1_BAD)/wrong_load.txt --out $(ECO1_BAD)/reference.v > $(ECO1_BAD)/join.log 2>&1; then \
 	  echo "eco1: the wrong_load binding passed the reference join"; exit 1; \
 	fi
-	@grep -h "^FAIL" $(ECO1_BAD)/wrong_master.log $(ECO1_BAD)/wrong_load.log $(ECO1_BAD)/join.log
+	@grep -h "^FAIL" $(ECO1_BAD)/wrong_master.log $(ECO1_BAD)/wrong_load.log $(ECO1_BAD)/wrong_cell.log \
+	  $(ECO1_BAD)/join.log
 	@grep -q "^FAIL: binding status_busy: _47545_ is AO21x1_ASAP7_75t_R, not NOR2x\*" $(ECO1_BAD)/wrong_master.log && \
 	 grep -q "^FAIL: _68737_/A is not on the net of status_busy" $(ECO1_BAD)/wrong_load.log && \
+	 grep -q "^FAIL: .*wrong_cell.txt places eco1_cell_status_busy beside eco1_cell_log_write, which is no frozen cell" \
+	   $(ECO1_BAD)/wrong_cell.log && \
 	 grep -q "^FAIL: _68737_/A is not on the status net" $(ECO1_BAD)/join.log || \
 	  { echo "eco1: a bad binding failed for another reason"; exit 1; }
-	@echo "eco1: both bad bindings stop the patch stage and the reference join"
+	@echo "eco1: both bad bindings stop the patch stage and the reference join, and a gate set beside a new gate stops the patch stage"
 
 $(ECO1_BUILD)/guard.v: $(ECO1_BUILD)/synth.v
 

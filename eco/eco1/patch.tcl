@@ -244,32 +244,13 @@ foreach inst $added {
 }
 puts "eco1: [llength $added] gates added, [llength $loads] pins moved, [dict size $port_nets] frozen nets read"
 
-if {!$placed} {
-  write_verilog $build_dir/patched_netlist.v
-  write_db $build_dir/patched_netlist.odb
-  exit
-}
-
-# ----------------------------------------------------------------------------
-# Placement beside the loads
-# ----------------------------------------------------------------------------
-
-# Each new gate starts at the centre of the frozen pins that it reaches,
-# through other new gates where it has none of its own
-set units [$block getDbUnitsPerMicron]
-proc pin_centre {iterm} {
-  set box [[$iterm getInst] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
+# Gates that eco1_place.txt sets beside named frozen cells, read before
+# the netlist is written so that a wrong name stops either mode
 set new_names [dict create]
 foreach inst $added {
   dict set new_names [$inst getName] 1
 }
-set centres [dict create]
-
-# Gates that eco1_place.txt sets beside named frozen cells keep that place
-set place_file $eco_dir/eco1_place.txt
+set place_file [expr {[info exists ::env(ECO1_PLACE)] ? $::env(ECO1_PLACE) : "$eco_dir/eco1_place.txt"}]
 if {![file readable $place_file]} {
   fail "cannot read $place_file"
 }
@@ -290,22 +271,47 @@ foreach line $place_lines {
   if {![dict exists $new_names $gate]} {
     fail "$place_file names $gate, which is no gate of the patch"
   }
-  set sum_x 0
-  set sum_y 0
+  set insts {}
   foreach name [lrange $fields 2 end] {
     set inst [find_inst $block $name]
     if {$inst eq "NULL" || [dict exists $new_names $name]} {
       fail "$place_file places $gate beside $name, which is no frozen cell"
     }
+    lappend insts $inst
+  }
+  dict set anchored $gate $insts
+}
+puts "eco1: [dict size $anchored] gates placed beside named frozen cells"
+
+if {!$placed} {
+  write_verilog $build_dir/patched_netlist.v
+  write_db $build_dir/patched_netlist.odb
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Placement beside the loads
+# ----------------------------------------------------------------------------
+
+# Each new gate starts at the centre of the frozen pins that it reaches,
+# through other new gates where it has none of its own
+set units [$block getDbUnitsPerMicron]
+proc pin_centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set centres [dict create]
+dict for {gate insts} $anchored {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $insts {
     set box [$inst getBBox]
     incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
     incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
   }
-  set count [expr {[llength $fields] - 2}]
-  dict set centres $gate [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-  dict set anchored $gate 1
+  dict set centres $gate [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
 }
-puts "eco1: [dict size $anchored] gates placed beside named frozen cells"
 
 for {set round 0} {$round < 8} {incr round} {
   foreach inst $added {
