@@ -209,5 +209,8 @@ eco1-image: $(ECO1_BUILD)/final.odb $(ECO1)/eco1_image.py $(ECO1)/eco1_cells.tcl
 	  -rd die_image=$(ECO1_BUILD)/reports/eco1_die.png -rd region_image=$(ECO1_BUILD)/reports/eco1_region.png \
 	  -r $(ECO1)/eco1_image.py
 
-# The start's extraction comes with its routed database
-$(BUILD_DIR)/eco.spef: $(BUILD_DIR)/eco.odb ;
+# The start's extraction is made with its final database. The rule names
+# final.odb, which make signoff marks as built for the ECO's build beside
+# release 1.0's sign-off: through eco.odb, both makes went over release
+# 1.0's stage stamps at once, and one stopped on the other's stamp file.
+$(BUILD_DIR)/eco.spef: $(BUILD_DIR)/final.odb ;
