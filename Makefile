@@ -327,7 +327,15 @@ PENDING    := signoff/pending
 
 # The own scripts run beside the command, each with its log and exit code.
 # A release run passes RELEASE=--release, so that nothing may stay open.
+# The command compares a release run's figures with runs/signoff.csv and
+# refuses --record with --release: the record is written by a run of its
+# own (RECORD=--record) and committed before the release run.
 RELEASE ?=
+ifneq ($(strip $(RECORD)),)
+ifneq ($(strip $(RELEASE)),)
+$(error RECORD and RELEASE together: the sign-off command writes the record only in a run of its own)
+endif
+endif
 
 # $(1) configuration, $(2) build folder, $(3) checks folder, $(4) key prefix
 # of signoff/pending for the own scripts

@@ -159,5 +159,34 @@ the cells, utilization 55.1%.
 5. Release run r15
 ==================
 
-Run r15 is ``make signoff NUM_THREADS=12 RECORD=--record RELEASE=--release``
-in a fresh clone of commit fb464f8 with an empty build folder.
+Run r15 was ``make signoff NUM_THREADS=12 RECORD=--record RELEASE=--release``
+in a fresh clone of commit fb464f8 with an empty build folder. It failed
+as a release run:
+
+- release 1.0 rebuilt to GDS and views as before: its routed database's
+  DEF after the ECO stage equalled, byte for byte, the one rebuilt earlier
+  in the session from the same scripts, and the splice read setup WNS
+  +11.0 ps, hold +14.2 ps at SS and +1.0 ps at FF;
+- release 1.0's sign-off stopped before it began. ``make signoff`` starts
+  it beside the ECO's build, and both makes went over release 1.0's stage
+  stamps at once, since the patch stage's new input (the start's
+  extraction, ``eco.spef``) had a rule through release 1.0's routed
+  database. One make removed the stamp file that the other was about to
+  move (``mv: cannot stat 'build/dambulla_lmse/floorplan.stamp.new'``).
+  Commit 386312c gives that rule the final database, which the ECO's make
+  takes as built, and ``make -n`` of the ECO's targets then lists no stamp
+  of release 1.0;
+- the sign-off command refuses ``--record`` together with ``--release``
+  (``SIGNOFF ERROR: CI and releases compare figures with the record; write
+  it in a run of your own``), which a by-hand start of release 1.0's
+  sign-off in the same clone showed. The Makefile now stops on the two
+  variables together. The ECO's figures were recorded in
+  ``runs/signoff.csv`` by a run of their own on the trial build (section 6),
+  so that a release run compares them;
+- the ECO's build in the clone went through both routing rounds with the
+  same figures as the trial build (round 1: 9 markers, 43 held nets freed;
+  round 2: 205 nets, 0 markers in 35 windows).
+
+Release 1.1 is therefore not signed off, and release 1.0 (run r13) stays
+the signed-off release. The release run is to be made again with
+``make signoff NUM_THREADS=12 RELEASE=--release`` from a clean checkout.

@@ -26,7 +26,11 @@ over five detailed-routing iterations (the table gives the highest). r10's machi
 run, so its figures are those of its global-route stage. r12 remade
 r11's folder from the ECO stage on. r14, the release run of release 1.1,
 was stopped in release 1.0's detailed routing; its ECO figures come from
-the stage's own runs (record ``r14_eco1.rst``).
+the stage's own runs (record ``r14_eco1.rst``). r15, a release run of
+both releases, built release 1.0 and ECO 1 but neither sign-off ran (the
+ECO's build raced release 1.0's sign-off over stage stamps, and the
+command refuses to record in a release run); its figures are the ECO's
+splice extraction, hold at FF (record ``r15_release_1_1.rst``).
 
 ===== ======== ============ ========= ========== ====== ======== ===== ==========
 Run   Commit   Stage        WNS (ps)  TNS (ns)   Hold   Overflow DRC   Cell area
@@ -56,8 +60,9 @@ r13   38572d3  sign-off     +11.0     0          +4.6   0        0     8,627 um2
 r14   70eb4cb  detailed
                routing,
                stopped
-r15   fb464f8  sign-off,
-               running
+r15   fb464f8  ECO 1        +10.9     0          +0.9   0        0     8,637 um2
+               routing,
+               failed
 ===== ======== ============ ========= ========== ====== ======== ===== ==========
 
 1. Records
