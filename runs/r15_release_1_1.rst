@@ -185,8 +185,38 @@ as a release run:
   so that a release run compares them;
 - the ECO's build in the clone went through both routing rounds with the
   same figures as the trial build (round 1: 9 markers, 43 held nets freed;
-  round 2: 205 nets, 0 markers in 35 windows).
+  round 2: 205 nets, 0 markers in 35 windows). Its final DEF equalled the
+  trial build's byte for byte, its LEF and pin file equalled release 1.0's
+  committed ones, and its timing models, constraints and clock report
+  equalled those in ``views/eco1``. Its sign-off then stopped on the same
+  refusal of ``--record`` with ``--release``, while the four own scripts
+  (scan shift, four-state reset, clock tree, cell shares) passed on it.
 
 Release 1.1 is therefore not signed off, and release 1.0 (run r13) stays
 the signed-off release. The release run is to be made again with
 ``make signoff NUM_THREADS=12 RELEASE=--release`` from a clean checkout.
+
+6. The ECO's record
+===================
+
+``signoff run signoff/dambulla_lmse_eco1.toml -j 8 --record`` on the trial
+build (section 4; the clone's build equalled it, section 5) ended
+``SIGNOFF PASS dambulla_lmse_eco1: 30 passed; not applicable: antenna,
+levels, faults, record``, and wrote the ECO's 15 main figures to
+``runs/signoff.csv``: among them setup slack +10.9 ps, hold slack +4.8 ps,
+cell area 8,637.47 um2, power 146.5 mW and 539,655 um of wire. The longest
+checks were ``rtl`` (2,574 s), ``drc`` (1,700 s) and ``routing``
+(1,316 s). This run is not a release run: it was not made from a clean
+checkout in one go with release 1.0's, and it did not pass ``--release``.
+
+7. Not done
+===========
+
+- The release run of releases 1.0 and 1.1 in one go,
+  ``make signoff NUM_THREADS=12 RELEASE=--release`` from a clean checkout
+  with an empty build folder, has not been made with the fixes of
+  section 5, so release 1.1 is not signed off.
+- Release 1.0's own sign-off did not run in r15; its last whole run is
+  r13.
+- No repair stage runs after the ECO's routing (``eco/eco1/README.rst``,
+  section 4); none was needed here.
