@@ -14,6 +14,7 @@
     "rtl/lmse_dirty_log.sv",
     "rtl/lmse_quiesce.sv",
     "rtl/lmse_axi.sv",
+    "rtl/lmse_write_guard.sv",
     "rtl/lmse_cfg.sv",
     "rtl/dambulla_lmse.sv"
   ],
@@ -61,7 +62,9 @@
       "+test=reset_block",
       "+test=reset_axi",
       "+test=reset_both +seed=1",
-      "+test=config"
+      "+test=config",
+      "+test=restore_window",
+      "+test=log_window"
     ]
   },
   "spec": "doc/interface.rst",

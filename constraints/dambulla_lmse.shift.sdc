@@ -24,10 +24,15 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM macros have a typical view only
+# The SRAM macros have a typical view only: their arcs are derated by 10%
+# each way, and their 50 ps setup and hold checks are timed as 55 ps
+# (block specification, section 7). A check derate scales the check
+# itself, the late one setup and the early one hold, so both are 1.10.
 set macro_cells [get_lib_cells {*/fakeram7_256x32 */fakeram_256x128 */fakeregfile_64x64 */fakeregfile_128x64}]
 set_timing_derate -early 0.90 -cell_delay $macro_cells
 set_timing_derate -late  1.10 -cell_delay $macro_cells
+set_timing_derate -early 1.10 -cell_check $macro_cells
+set_timing_derate -late  1.10 -cell_check $macro_cells
 
 # ----------------------------------------------------------------------------
 # Port groups

@@ -3,7 +3,8 @@
 // ============================================================================
 
 module dambulla_lmse #(
-  parameter int SCAN_WIDTH = 8
+  parameter int SCAN_WIDTH = 8,
+  localparam int SCAN_COUNT_BITS = $clog2(9 * 2048 / SCAN_WIDTH + 1)
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -136,7 +137,7 @@ module dambulla_lmse #(
   logic               filter_clear_busy;
 
   logic [63:0]        save_result;
-  logic [11:0]        save_scan_cycles;
+  logic [SCAN_COUNT_BITS-1:0] save_scan_cycles;
   logic [63:0]        restore_result;
   logic [63:0]        quiesce_result;
   logic [31:0]        log_reserve;
@@ -258,12 +259,16 @@ module dambulla_lmse #(
   logic               log_drop;
   logic               drain_req;
   logic               drain_done;
+  logic               filter_compare_valid;
+  logic               filter_compare_enabled;
 
   // --------------------------------------------------------------------------
   // Units
   // --------------------------------------------------------------------------
 
-  lmse_cfg u_cfg (
+  lmse_cfg #(
+    .SCAN_COUNT_BITS (SCAN_COUNT_BITS)
+  ) u_cfg (
     .clk                 (clk),
     .rst                 (rst),
     .rst_n               (rst_n),
@@ -306,6 +311,9 @@ module dambulla_lmse #(
     .log_issue           (log_issue),
     .log_tail            (log_tail),
     .log_status          (log_status),
+    .filter_compare_valid   (filter_compare_valid),
+    .filter_compare_enabled (filter_compare_enabled),
+    .filter_accept       (log_accept),
     .cf_req              (cf_req),
     .cf_write            (cf_write),
     .cf_table            (cf_table),
@@ -498,6 +506,8 @@ module dambulla_lmse #(
     .log_stall         (log_stall),
     .log_accept        (log_accept),
     .log_accept_tag    (log_accept_tag),
+    .compare_valid     (filter_compare_valid),
+    .compare_enabled   (filter_compare_enabled),
     .log_drop          (log_drop)
   );
 

@@ -2,7 +2,9 @@
 // lmse_cfg.sv : configuration packet decode and control registers
 // ============================================================================
 
-module lmse_cfg (
+module lmse_cfg #(
+  parameter int SCAN_COUNT_BITS = 12
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         rst_n,
@@ -46,13 +48,16 @@ module lmse_cfg (
 
   // result images
   input  logic [63:0]  save_result,
-  input  logic [11:0]  save_scan_cycles,
+  input  logic [SCAN_COUNT_BITS-1:0] save_scan_cycles,
   input  logic [63:0]  restore_result,
   input  logic [63:0]  quiesce_result,
   input  logic [31:0]  log_reserve,
   input  logic [31:0]  log_issue,
   input  logic [31:0]  log_tail,
   input  logic [63:0]  log_status,
+  input  logic         filter_compare_valid,
+  input  logic         filter_compare_enabled,
+  input  logic         filter_accept,
 
   // table access
   output logic         cf_req,
@@ -186,6 +191,8 @@ module lmse_cfg (
   logic       write_allowed;
   logic       read_allowed;
   logic [3:0] status;
+  logic [3:0] status_decoded;
+  logic       status_busy_guarded;
 
   assign has_data_word = (opcode == OP_REG_WRITE) | (opcode == OP_TABLE_WRITE);
   assign has_read_data = (opcode == OP_REG_READ) | (opcode == OP_TABLE_READ);
@@ -214,20 +221,41 @@ module lmse_cfg (
 
   always_comb begin
     unique case (opcode)
-      OP_REG_WRITE:    status = write_allowed ? STATUS_OK : STATUS_ERROR;
-      OP_REG_READ:     status = read_allowed ? STATUS_OK : STATUS_ERROR;
+      OP_REG_WRITE:    status_decoded = write_allowed ? STATUS_OK : STATUS_ERROR;
+      OP_REG_READ:     status_decoded = read_allowed ? STATUS_OK : STATUS_ERROR;
       OP_TABLE_WRITE,
-      OP_TABLE_READ:   status = (table_select != 2'd3) ? STATUS_OK : STATUS_ERROR;
+      OP_TABLE_READ:   status_decoded = (table_select != 2'd3) ? STATUS_OK : STATUS_ERROR;
       OP_SAVE,
-      OP_RESTORE:      status = (save_busy | restore_busy) ? STATUS_BUSY : STATUS_OK;
+      OP_RESTORE:      status_decoded = (save_busy | restore_busy) ? STATUS_BUSY : STATUS_OK;
       OP_QUIESCE,
-      OP_RESUME:       status = quiesce_busy ? STATUS_BUSY : STATUS_OK;
-      OP_FILTER_CLEAR: status = filter_clear_busy ? STATUS_BUSY : STATUS_OK;
+      OP_RESUME:       status_decoded = quiesce_busy ? STATUS_BUSY : STATUS_OK;
+      OP_FILTER_CLEAR: status_decoded = filter_clear_busy ? STATUS_BUSY : STATUS_OK;
       OP_LOG_FLUSH,
-      OP_ABORT:        status = STATUS_OK;
-      default:         status = STATUS_ERROR;
+      OP_ABORT:        status_decoded = STATUS_OK;
+      default:         status_decoded = STATUS_ERROR;
     endcase
   end
+
+  // A write of a register that a running restore or the log reads again is
+  // refused with BUSY and changes nothing
+  lmse_write_guard u_write_guard (
+    .word0_opcode           (request_word[0][63:60]),
+    .word0_address          (request_word[0][7:0]),
+    .word1_opcode           (request_word[1][63:60]),
+    .word1_address          (request_word[1][7:0]),
+    .read_pointer           (rd_ptr),
+    .status_busy            (status_decoded[0]),
+    .restore_start          (cmd_restore),
+    .restore_busy           (restore_busy),
+    .filter_compare_valid   (filter_compare_valid),
+    .filter_compare_enabled (filter_compare_enabled),
+    .filter_accept          (filter_accept),
+    .log_reserve            (log_reserve),
+    .log_tail               (log_tail),
+    .status_busy_guarded    (status_busy_guarded)
+  );
+
+  assign status = {status_decoded[3:1], status_busy_guarded};
 
   // --------------------------------------------------------------------------
   // Execute
@@ -338,7 +366,7 @@ module lmse_cfg (
       ADDR_LOG_ISSUE:        read_value[31:0]  = log_issue;
       ADDR_LOG_TAIL:         read_value[31:0]  = log_tail;
       ADDR_LOG_STATUS:       read_value        = log_status;
-      ADDR_SAVE_SCAN_CYCLES: read_value[11:0]  = save_scan_cycles;
+      ADDR_SAVE_SCAN_CYCLES: read_value[SCAN_COUNT_BITS-1:0] = save_scan_cycles;
       default: ;
     endcase
   end

@@ -23,7 +23,9 @@ module lmse_dirty_filter (
   input  logic         log_stall,
   output logic         log_accept,
   output logic [47:0]  log_accept_tag,
-  output logic         log_drop
+  output logic         log_drop,
+  output logic         compare_valid,
+  output logic         compare_enabled
 );
 
   localparam int SETS = 128;
@@ -274,5 +276,9 @@ module lmse_dirty_filter (
 
   assign log_accept     = w_valid;
   assign log_accept_tag = w_tag;
+
+  // Compare stage, for the configuration unit's write guard
+  assign compare_valid   = e2_valid;
+  assign compare_enabled = e2_enabled;
 
 endmodule

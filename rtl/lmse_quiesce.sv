@@ -74,11 +74,21 @@ module lmse_quiesce (
   // against that stop until all three are in, and no new request goes out
   // before then, so the IOMMU never holds two requests and a late condition
   // cannot be taken for part of a newer stop.
+  //
+  // A message answers a request only if it is taken after the edge that
+  // transfers the request. The message register is one cycle behind the
+  // pins, so the transfer is delayed by one register as well: 'sent' and
+  // 'late_sent' rise one cycle after the transfer's own pipeline pulse and
+  // are high for a message exactly when the transfer came first.
   logic [3:0] state;
   logic [7:0] owner;
   logic [3:1] seen;
+  logic       offered;
   logic       sent;
+  logic       xfer_current;
+  logic       xfer_late;
   logic       late;
+  logic       late_sent;
   logic [7:0] late_guest;
   logic [3:1] late_seen;
 
@@ -93,7 +103,7 @@ module lmse_quiesce (
   logic [23:0] count;
 
   assign code_bit     = 3'(1) << (code - 2'd1);
-  assign is_late      = message & late & (from == late_guest)
+  assign is_late      = message & late & late_sent & (from == late_guest)
                         & (code != RESUMED_MSG) & ~|(late_seen & code_bit);
   assign is_condition = message & ~is_late & (state == STOPPING) & sent
                         & (from == owner) & (code != RESUMED_MSG)
@@ -111,9 +121,28 @@ module lmse_quiesce (
 
   logic send;
   logic present;
+  logic accept;
+  logic stop_owes;
 
   assign busy    = (state == STOPPING) | (state == DRAINING) | (state == RESUMING);
   assign present = send & ~late & ~qctl_req_valid;
+  assign accept  = ~busy & (start | resume);
+
+  // Only a stop that has been offered on the link owes its conditions when
+  // it times out. One still waiting to go out is withdrawn and owes nothing.
+  assign stop_owes = (state == STOPPING) & ~all_seen & timed_out & (offered | present);
+
+  // Transfers, one cycle late like the messages. While a stop owes late
+  // messages no request is offered, so a transfer then is that stop's.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      xfer_current <= 1'b0;
+      xfer_late    <= 1'b0;
+    end else begin
+      xfer_current <= qctl_req_valid & qctl_req_ready & offered & ~accept;
+      xfer_late    <= qctl_req_valid & qctl_req_ready & late;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -121,17 +150,25 @@ module lmse_quiesce (
       owner     <= '0;
       seen      <= '0;
       send      <= 1'b0;
+      offered   <= 1'b0;
       sent      <= 1'b0;
       late      <= 1'b0;
+      late_sent <= 1'b0;
       drain_req <= 1'b0;
       count     <= '0;
     end else begin
       drain_req <= 1'b0;
 
       if (present) begin
-        send <= 1'b0;
-        sent <= 1'b1;
+        send    <= 1'b0;
+        offered <= 1'b1;
       end
+
+      if (xfer_current)
+        sent <= 1'b1;
+
+      if (late & (xfer_current | xfer_late))
+        late_sent <= 1'b1;
 
       if (is_late & (&(late_seen | code_bit)))
         late <= 1'b0;
@@ -147,11 +184,14 @@ module lmse_quiesce (
             drain_req <= 1'b1;
           end else if (timed_out) begin
             // A stop still waiting to go out is withdrawn. One already
-            // presented leaves its missing conditions to arrive late.
+            // offered leaves its missing conditions to arrive late, and
+            // they answer it only once it has been transferred.
             state <= TIMEOUT;
             send  <= 1'b0;
-            if (sent | present)
-              late <= 1'b1;
+            if (stop_owes) begin
+              late      <= 1'b1;
+              late_sent <= sent | xfer_current;
+            end
           end
         end
 
@@ -168,13 +208,14 @@ module lmse_quiesce (
         end
 
         default: begin
-          if (start | resume) begin
-            state <= start ? STOPPING : RESUMING;
-            owner <= guest;
-            seen  <= '0;
-            send  <= 1'b1;
-            sent  <= 1'b0;
-            count <= '0;
+          if (accept) begin
+            state   <= start ? STOPPING : RESUMING;
+            owner   <= guest;
+            seen    <= '0;
+            send    <= 1'b1;
+            offered <= 1'b0;
+            sent    <= 1'b0;
+            count   <= '0;
           end
         end
       endcase
@@ -182,7 +223,7 @@ module lmse_quiesce (
   end
 
   always_ff @(posedge clk) begin
-    if ((state == STOPPING) & ~all_seen & timed_out) begin
+    if (stop_owes) begin
       late_guest <= owner;
       late_seen  <= seen_next;
     end else if (is_late) begin

@@ -3,7 +3,10 @@
 // ============================================================================
 
 module lmse_scan #(
-  parameter int SCAN_WIDTH = 8
+  parameter int SCAN_WIDTH = 8,
+  // The device-ID scan lasts at most 9 x 2,048 / SCAN_WIDTH cycles under
+  // lookups (block specification, section 11): 13 bits at width 4, 12 at 8
+  localparam int SCAN_COUNT_BITS = $clog2(9 * 2048 / SCAN_WIDTH + 1)
 ) (
   input  logic              clk,
   input  logic              rst,
@@ -30,7 +33,7 @@ module lmse_scan #(
   output logic [255:0]      line_data,
   output logic              line_last,
   output logic              scan_done,
-  output logic [11:0]       save_scan_cycles
+  output logic [SCAN_COUNT_BITS-1:0] save_scan_cycles
 );
 
   // --------------------------------------------------------------------------
@@ -729,8 +732,8 @@ module lmse_scan #(
     else if ((device_started || device_read) && !device_finished && active) begin
       device_started  <= 1'b1;
       device_finished <= device_final;
-      if (save_scan_cycles != 12'hFFF)
-        save_scan_cycles <= save_scan_cycles + 12'd1;
+      if (~&save_scan_cycles)
+        save_scan_cycles <= save_scan_cycles + 1'b1;
     end
   end
 

@@ -49,6 +49,16 @@ name  = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The static IR limit of 3% per rail is 19 mV at 0.63 V, the SS corner of
+# the requirements (block specification, section 9), so the drop is
+# analysed with the currents at SS
+[power]
+corner = "SS"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

@@ -44,6 +44,10 @@ module lmse_axi_memory
   int     r_latency_min = 2;
   int     r_latency_max = 8;
 
+  // cycles that each write address and each write beat waits for ready
+  int     aw_stall      = 0;
+  int     w_stall       = 0;
+
   // one-shot write error for the burst holding a line, and read error on
   // the given read of a line (1 is the first read)
   bit [1:0] write_error [longint];
@@ -103,6 +107,8 @@ module lmse_axi_memory
   beat_t  write_beats  [$];
   burst_t responses    [$];
   burst_t read_bursts  [$];
+  int     aw_waited = 0;
+  int     w_waited  = 0;
 
   logic awready_q, wready_q, arready_q;
 
@@ -228,8 +234,11 @@ module lmse_axi_memory
         end
       end
 
-      awready_q <= chance(aw_ready_pct);
-      wready_q  <= chance(w_ready_pct);
+      // stalls count from the cycle in which valid is first seen
+      aw_waited = awvalid && !awready ? aw_waited + 1 : 0;
+      w_waited  = wvalid && !wready ? w_waited + 1 : 0;
+      awready_q <= chance(aw_ready_pct) && aw_waited >= aw_stall;
+      wready_q  <= chance(w_ready_pct) && w_waited >= w_stall;
       arready_q <= chance(ar_ready_pct);
     end
   end

@@ -476,7 +476,6 @@ package lmse_model_pkg;
     bit [31:0]  alternate [int];
     bit [63:0]  ctx_new [4];
     bit         ctx_either;
-    bit         stalls;
   endclass
 
   function automatic lmse_restore_outcome restore_outcome(
@@ -526,41 +525,6 @@ package lmse_model_pkg;
     return outcome;
   endfunction
 
-  // RESTORE_LINES rewritten from n to m during one pass of a restore of a
-  // valid image, after the pass has taken its first line and before it
-  // takes line m-1 or line n-1. A pass that stalls runs until ABORT, whose
-  // status is given.
-  function automatic lmse_restore_outcome rewrite_outcome(
-      lmse_tables prior, image_t lines, int n, int m, bit [7:0] target, bit write_pass);
-    lmse_restore_outcome outcome = new();
-    lmse_parse           image   = parse_image(lines, n);
-
-    outcome.tables = prior.copy();
-    if (image.crc_bad || image.format_bad) begin
-      fail("rewrite_outcome needs a valid image");
-      return outcome;
-    end
-    if (m == n)
-      return restore_outcome(prior, lines, lines, n, target, 0, 0);
-
-    if (write_pass) begin
-      if (m < n)
-        fail($sformatf("a write pass cut from %0d to %0d lines is not modelled", n, m));
-      return restore_outcome(prior, lines, lines, n, target, 0, 1);
-    end
-
-    // verify pass: line m-1 is checked as the trailer, or the pass stalls
-    if (m >= MIN_LINES && m < n) begin
-      if (lines[m-1][31:0] == TRAILER_MAGIC && lines[m-1][47:32] == 16'(m))
-        fail($sformatf("line %0d of the image is a trailer of %0d lines", m - 1, m));
-      outcome.status.push_back(RST_FORMAT);
-    end else begin
-      outcome.stalls = 1;
-      outcome.status.push_back(RST_ABORTED);
-    end
-    return outcome;
-  endfunction
-
   // ==========================================================================
   // Dirty filter and log ring
   // ==========================================================================
@@ -569,6 +533,7 @@ package lmse_model_pkg;
   localparam int EVENT_HIT      = 1;
   localparam int EVENT_LOGGED   = 2;
   localparam int EVENT_DROPPED  = 3;
+  localparam int EVENT_UNKNOWN  = 4;  // outcome not modelled
 
   function automatic int filter_set(bit [7:0] guest, bit [39:0] page);
     return int'(guest[6:0] ^ page[6:0] ^ page[13:7]);
@@ -754,6 +719,101 @@ package lmse_model_pkg;
         return 1;
       end
       return 0;
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Register windows
+  // ==========================================================================
+
+  // A REG_WRITE of RESTORE_BASE or RESTORE_LINES decided in the restore
+  // window, or of LOG_BASE or LOG_SIZE decided in the log window, is
+  // answered BUSY and changes nothing.
+  localparam int WINDOW_CLOSED = 0;
+  localparam int WINDOW_OPEN   = 1;
+  localparam int WINDOW_EITHER = 2;
+
+  function automatic bit restore_register(bit [7:0] address);
+    return address == REG_RESTORE_BASE || address == REG_RESTORE_LINES;
+  endfunction
+
+  function automatic bit log_register(bit [7:0] address);
+    return address == REG_LOG_BASE || address == REG_LOG_SIZE;
+  endfunction
+
+  // Status of a write whose decision may fall in any cycle of states
+  function automatic int window_status(int states [$]);
+    bit open   = 1;
+    bit closed = 1;
+    foreach (states[i]) begin
+      open   &= states[i] == WINDOW_OPEN;
+      closed &= states[i] == WINDOW_CLOSED;
+    end
+    if (states.size() == 0)
+      return ST_ANY;
+    return open ? ST_BUSY : (closed ? ST_OK : ST_ANY);
+  endfunction
+
+  // Part of the log window that an event holds in the cycle that begins
+  // one or two edges after the edge that accepted it. Only an event that
+  // reserves an entry, one that missed with room in the ring, holds the
+  // second.
+  function automatic int event_window(int outcome, int edges);
+    if (outcome == EVENT_UNKNOWN)
+      return WINDOW_EITHER;
+    if (outcome == EVENT_DISABLED)
+      return WINDOW_CLOSED;
+    if (edges == 1 || outcome == EVENT_LOGGED)
+      return WINDOW_OPEN;
+    return WINDOW_CLOSED;
+  endfunction
+
+  // Log window of one cycle: events accepted one and two edges before it,
+  // and the reserve pointer against the tail as it may stand in that
+  // cycle, counting write responses up to two edges before it or up to its
+  // own edge
+  function automatic int log_window_state(int pending [2], bit busy_strict, bit busy_loose);
+    int busy = busy_strict && busy_loose ? WINDOW_OPEN : (!busy_strict && !busy_loose ? WINDOW_CLOSED : WINDOW_EITHER);
+    if (pending[0] == WINDOW_OPEN || pending[1] == WINDOW_OPEN)
+      return WINDOW_OPEN;
+    if (pending[0] == WINDOW_EITHER || pending[1] == WINDOW_EITHER)
+      return busy == WINDOW_OPEN ? WINDOW_OPEN : WINDOW_EITHER;
+    return busy;
+  endfunction
+
+  // Restore window of one RESTORE answered OK. It opens after that RESTORE's
+  // decision, so every later request in request order is inside until
+  // RESTORE_RESULT takes the final status. Reads of RESTORE_RESULT bound the
+  // closing cycle: one decided no earlier than running_low saw the restore
+  // running, one decided no later than final_high saw its final status.
+  class lmse_restore_window;
+    bit     one_cycle    = 0;
+    longint running_low  = -1;
+    longint final_high   = -1;
+
+    function void observe(int status, longint low, longint high);
+      if (status == RST_VERIFY || status == RST_WRITE) begin
+        if (low > running_low)
+          running_low = low;
+      end else if (status >= RST_DONE && status <= RST_WRITE_ERROR) begin
+        if (final_high < 0 || high < final_high)
+          final_high = high;
+      end
+    endfunction
+
+    function bit closed();
+      return one_cycle || final_high >= 0;
+    endfunction
+
+    // status of a write decided between low and high, ST_ANY if unknown
+    function int status_of(longint low, longint high);
+      if (one_cycle)
+        return ST_OK;
+      if (high <= running_low)
+        return ST_BUSY;
+      if (final_high >= 0 && low >= final_high)
+        return ST_OK;
+      return ST_ANY;
     endfunction
   endclass
 
