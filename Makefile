@@ -48,7 +48,7 @@ VIEWS_INPUTS     := $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds $(BLOCK)/views
 # ----------------------------------------------------------------------------
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn global_place place image clock-image clock-image-bad eco-bad ci ci-function ci-eco1-function \
+.PHONY: all synth floorplan pdn global_place place image clock-image clock-image-bad eco-bad ci ci-function \
         ci-flow ci-flow-bad ci-early check-floorplan check-floorplan-bad model cts route eco final \
         signoff clean FORCE unit-timing global_route gds views power-sources check-power-sources
 
@@ -216,7 +216,7 @@ clock-image-bad: | $(LOGS)
 # ----------------------------------------------------------------------------
 
 SIGNOFF   := signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS)
-CI_STEPS  := ci-function ci-eco1-function ci-flow ci-early check-floorplan
+CI_STEPS  := ci-function check-scan-width4 check-scan-width4-bad ci-flow ci-early check-floorplan
 UNMATCHED := \[WARNING STA-[0-9]+\] .*(not found|no valid objects)
 
 # Steps run in order and the first failure ends the run
@@ -231,11 +231,6 @@ ci:
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
-
-# The same checks on the ECO's patched sources
-ci-eco1-function: eco1-src
-	signoff run signoff/$(DESIGN)_eco1.toml -j $(NUM_THREADS) --only lock,design,bench,mutants,coverage \
-	  --out build/signoff/ci-eco1-function
 
 # A name in the SDC that matches nothing shows as an STA warning in the log
 ci-flow: $(BUILD_DIR)/global_place.odb
@@ -321,7 +316,7 @@ views-commit: views
 
 # The whole run of the command, then the project's own scripts. A script's
 # miss is open when signoff/pending lists its key, as the command's are.
-OWN_CHECKS := check-scan check-reset check-clock check-cells
+OWN_CHECKS := check-scan check-reset check-clock check-cells check-scan-width4
 RECORD     ?=
 PENDING    := signoff/pending
 
@@ -366,31 +361,17 @@ define signoff_block
 	test $$failed -eq 0
 endef
 
-# Release 1.0 is built first. Its sign-off then runs beside the ECO 1
-# build, which needs only its final database and synthesis, and ECO 1 is
-# signed off last with its own configuration. A failure of one part does
-# not stop the others, and any fails the run.
+# The design is built to GDS and views first, then the command and the own
+# scripts run side by side
 SIGNOFF_JOBS ?= $(NUM_THREADS)
 
-.PHONY: signoff signoff-frozen signoff-eco1
+.PHONY: signoff signoff-block
 signoff: | $(LOGS)
 	@$(MAKE) --no-print-directory gds views synth || exit 1; \
-	( $(MAKE) --no-print-directory signoff-frozen SIGNOFF_JOBS=$$(( ($(NUM_THREADS) + 1) / 2 )) \
-	    > $(LOGS)/signoff_frozen.out 2>&1; echo $$? > $(LOGS)/signoff_frozen.rc ) & \
-	status=0; \
-	$(MAKE) --no-print-directory -o $(BUILD_DIR)/final.odb -o $(BUILD_DIR)/synth.v \
-	  eco1-gds eco1-views eco1-synth || status=1; \
-	wait; cat $(LOGS)/signoff_frozen.out; \
-	test "$$(cat $(LOGS)/signoff_frozen.rc)" = 0 || status=1; \
-	$(MAKE) --no-print-directory -o $(BUILD_DIR)/final.odb -o $(BUILD_DIR)/synth.v signoff-eco1 || status=1; \
-	echo "signoff: release 1.0 and ECO 1 $$( [ $$status = 0 ] && echo passed || echo failed )"; \
-	exit $$status
+	$(MAKE) --no-print-directory -o $(BUILD_DIR)/final.odb -o $(BUILD_DIR)/synth.v signoff-block
 
-signoff-frozen: gds views check-power-sources build/checks/cells/asap7_cells.v
+signoff-block: gds views check-power-sources build/checks/cells/asap7_cells.v
 	$(call signoff_block,$(DESIGN),$(BUILD_DIR),build/checks,)
-
-signoff-eco1: eco1-gds eco1-views eco1-synth check-power-sources build/checks_eco1/cells/asap7_cells.v
-	$(call signoff_block,$(DESIGN)_eco1,$(ECO1_BUILD),build/checks_eco1,eco1-)
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -402,4 +383,4 @@ clean:
 include checks/phys.mk
 include checks/checks.mk
 include checks/views.mk
-include eco/eco1/eco1.mk
+include checks/bench_width.mk

@@ -276,22 +276,18 @@ but not its AXI interface, which drains every open burst after it.
 and clears the AXI unit alone. The effects of each reset alone are given
 in the interface specification, sections 2.1 and 2.2.
 
-At power-on the resets follow the sequence below. Steps 1 and 2 are
-required by the interface specification, section 2, and step 3 is the only
-release that the testbench applies.
+At power-on the resets follow the sequence below, from the interface
+specification, section 2.
 
 1. At power-on, both resets are asserted together with ``clk`` running.
    The flops hold unknown values until then.
 2. Both stay low for at least 16 cycles of ``clk``.
-3. Both are released in the same cycle.
+3. Both are released, in the same cycle or in either order.
 4. Every ready output stays low until the initialization sweep of 256
    cycles and the AXI drain have finished. The ports are then open.
 
 During operation either reset may be asserted alone, for at least 16
-cycles. The interface specification states no order of release. The
-testbench releases the two resets in the same cycle, or pulses one while
-the other stays high. No run releases one while the other is still low, so
-such a staggered release is not exercised and should be avoided.
+cycles.
 
 After reset only the control outputs (valid, ready and ``axi_wlast``) are
 defined, as the project's four-state reset check shows on the final
@@ -348,9 +344,9 @@ its tree to settle, and the chip timing must cover that path.
 ------------------------
 
 ``VDD`` and ``VSS`` are pins on M9 only, each rail on 14 vertical straps
-1.6 um wide at a pitch of 10.8 um that run from y 2.151 to 203.049 um.
-The first ``VSS`` strap starts at x 4.360 um and the first ``VDD`` strap at
-x 6.760 um (final database of run r13). The straps of the grid are
+2.0 um wide at a pitch of 10.8 um that run from y 2.151 to 203.049 um.
+The first ``VSS`` strap starts at x 4.160 um and the first ``VDD`` strap at
+x 7.160 um. The straps of the grid are
 listed below, from ``flow/dambulla_lmse/pdn.tcl``.
 
 ====== ================ ============ =======================================
@@ -360,8 +356,8 @@ M1, M2 0.018            0.54         Cell rails, every row
 M5     0.12             5.4          Whole core, 2.16 um over each macro
 M6     0.288            2.7          Whole core
 M7     0.544            5.4          Whole core
-M8     1.6              10.8         Whole core, power only
-M9     1.6              10.8         Whole core, power only, the supply pins
+M8     2.0              10.8         Whole core, power only
+M9     2.0              10.8         Whole core, power only, the supply pins
 ====== ================ ============ =======================================
 
 6.2 Bumps
@@ -400,8 +396,8 @@ block must then be analysed again with the bump positions of the chip.
 The 20 macros are the platform's abstract ``fakeram`` and ``fakeregfile``
 views, which have a typical timing view only and no layout, so their cells
 in the GDS of the block are empty. Both SDC files derate their cell delays
-by 10% early and late, against 5% on everything else (block specification,
-section 5). The masters and the full-activity power that the IR analysis
+by 10% early and late, against 5% on everything else, and time their setup
+and hold checks of 50 ps as 55 ps (block specification, section 7). The masters and the full-activity power that the IR analysis
 takes for each are listed below (``signoff/dambulla_lmse.limits.toml``).
 
 ====================== ===== ============= ========== ========================
@@ -610,7 +606,5 @@ items below remain open.
   no layout. DRC and LVS took them as black boxes with their LEF pins.
 - The SRAM macros have a typical view only, so every figure that rests on
   them is an estimate (section 7).
-- A release of one reset while the other is still low is not exercised by
-  the testbench (section 4).
 - The IR drop was analysed with the bump arrays of section 6.2 centred on
   the block, and must be analysed again for the bump positions of the chip.

@@ -15,7 +15,9 @@ testbench written from this document alone must be able to check the block.
 
 All ports are synchronous to the rising edge of ``clk``. A transfer on a
 valid/ready link takes place at a rising edge at which both valid and ready
-are high. Cycle counts below are rising edges of ``clk``.
+are high. On every valid/ready link a valid, once high, stays high with its
+data unchanged until the transfer. Cycle counts below are rising edges of
+``clk``.
 
 1. Ports
 ========
@@ -163,7 +165,8 @@ never interleaved. Bit 0 of a beat is bit 0 of byte 0 at the lowest address.
 
 ``rst_n`` resets the block and ``axi_aresetn`` resets the AXI interface
 alone. Both are synchronous and active low, and each must be held low for
-at least 16 cycles. At power-on both are asserted together.
+at least 16 cycles. At power-on both are asserted together. The two resets
+may be released in either order.
 
 2.1 Block reset
 ---------------
@@ -194,13 +197,15 @@ empty, every register holds its reset value, and the log pointers are zero.
 ``axi_aresetn`` clears the AXI interface's channel and outstanding-burst
 state and nothing else. While it is low, ``axi_awvalid``, ``axi_wvalid``,
 ``axi_arvalid``, ``axi_bready`` and ``axi_rready`` are low. A save or a
-restore in flight ends with its AXI reset status (section 5). Log lines
-whose writes were sent but not answered are lost: the log's tail pointer is
-set to its issue pointer, and the overflow and AXI reset flags of
-``LOG_STATUS`` are set, because the filter already holds pages whose
-entries were not written. Software that sees this must treat every page of
-every logged guest as dirty. Entries that had not been sent are written
-after the reset. No other port's ready falls.
+restore in flight ends with its AXI reset status (section 5). A SAVE or
+RESTORE started while ``axi_aresetn`` is low waits until it rises and then
+runs. Log lines whose writes were sent but not answered are lost: the
+log's tail pointer is set to its issue pointer. Every AXI reset sets the
+overflow and AXI reset flags of LOG_STATUS, even when no log write is in
+flight, because the filter may already hold pages whose entries were not
+written. Software that sees this must treat every page of every logged
+guest as dirty. Entries that had not been sent are written after the
+reset. No other port's ready falls.
 
 3. Configuration packets
 ========================
@@ -243,6 +248,10 @@ data word's bits 31:0 are the entry. For the queue context, bits 7:0 of the
 index are the guest and bits 9:8 select one of the four 64-bit words of its
 256-bit context. Table value 3 and any other opcode give the ERROR status.
 
+Operand and data bits outside the listed fields are ignored. Examples are
+bits 10:9 of a domain-ID index, bit 10 of a context index, bits 51:8 of a
+register address and bits 63:32 of a map entry's data word.
+
 3.2 Responses
 -------------
 
@@ -263,22 +272,26 @@ A request is decided in one cycle, in request order. A two-word request
 is decided at the earliest in the cycle that begins at the edge that
 accepts its data word, and a one-word request in the cycle that begins at
 the edge that accepts it; the response header is valid from the next edge
-when the response link is free. A REG_WRITE is refused with BUSY, and
-changes nothing, in the cases of section 7.3.
+when the response link is free. A request that follows a TABLE_READ or
+TABLE_WRITE is decided only once that access is complete, so a SAVE sent
+right after a TABLE_WRITE of the guest's entry saves the new entry. A
+REG_WRITE is refused with BUSY, and changes nothing, in the cases of
+section 7.3.
 
 A table write is complete in the table when its response is sent. SAVE,
 RESTORE, QUIESCE and RESUME are answered once started (OK) or refused
 (BUSY), and their results are read from the result registers. SAVE and
 RESTORE are refused while either is running. QUIESCE and RESUME are refused
 while a quiesce or resume is running. FILTER_CLEAR is refused while a clear
-is running. LOG_FLUSH, and ABORT with nothing running, are answered OK.
+is running. LOG_FLUSH and ABORT are always answered OK.
 
 3.3 Registers
 -------------
 
 Registers are 64 bits wide. Writes to read-only registers and to
 unassigned addresses give the ERROR status and change nothing. Reads of
-unassigned addresses give ERROR.
+unassigned addresses give ERROR. Bits outside the listed fields read as
+zero, and writing them has no effect.
 
 ======= ================== ===== ================= ===========================
 Address Name               Type  Reset             Fields
@@ -302,7 +315,9 @@ Address Name               Type  Reset             Fields
 0x10    LOG_ISSUE          RO    0                 31:0
 0x11    LOG_TAIL           RO    0                 31:0
 0x12    LOG_STATUS         RW1C  0                 Below
-0x13    SAVE_SCAN_CYCLES   RO    0                 11:0 device-ID scan cycles
+0x13    SAVE_SCAN_CYCLES   RO    0                 Device-ID scan cycles,
+                                                   12:0 at SCAN_WIDTH 4,
+                                                   11:0 at SCAN_WIDTH 8
 ======= ================== ===== ================= ===========================
 
 Address bits 4:0 of SAVE_BASE, RESTORE_BASE and LOG_BASE read as zero.
@@ -365,9 +380,11 @@ and the drop count. Writing 1 to bit 1 or bit 2 clears that bit.
 =========== =================================================================
 Bits        Field
 =========== =================================================================
-0           Overflow: an entry was lost (ring full, write error or AXI reset)
+0           Overflow: an entry was lost (ring full or write error), or an
+            AXI reset occurred
 1           Write error: a log write was answered other than OKAY
-2           AXI reset: log writes in flight were lost
+2           AXI reset: an AXI reset occurred, and any log writes in flight
+            were lost
 63:32       Drop count: entries lost since bit 0 was last cleared
 =========== =================================================================
 
@@ -488,7 +505,8 @@ the first to the last bank read when no lookup contends and the AXI write
 channel keeps up. The domain-ID scan reads two entries a cycle and also
 takes 256 cycles. The save writes at most one line a cycle. With a lookup
 in every cycle the device-ID scan takes at most 9 x 256 = 2,304 cycles
-(section 7.1).
+(section 7.1). A block built with SCAN_WIDTH 4 reads four entries a cycle,
+and these figures double to 512 and 4,608 cycles.
 
 6. Restore
 ==========
@@ -502,8 +520,12 @@ The verify pass reads the whole image and checks the header magic and
 version, the trailer magic, the trailer's line count against
 RESTORE_LINES, the CRC, that the record stream holds exactly one domain
 and one device end header in that order with only zero bits after the
-second, that no domain group has a mask bit above bit 1, and that the
-entry counts equal the trailer's. Any failure ends the restore with status
+second, that every group header has a non-zero keep mask, that no domain
+group has a mask bit above bit 1, and that the entry counts equal the
+trailer's. A header with a zero mask and a non-zero row gives status 5.
+Bit 23 of a kept entry is not checked. The order of the groups is not
+checked either: the write pass writes them in stream order, and where two
+entries fall on one place the later one stays. Any failure ends the restore with status
 4, 5 or 6 and changes nothing. Where an image has several faults, the
 status is taken in this order: a read error response (6), a header or
 trailer magic or line count mismatch (5), a CRC mismatch (4), then a
@@ -527,7 +549,9 @@ Each of the ten map banks and each context memory performs one access a
 cycle. Lookups win their bank. Scan reads, restore writes and invalidation
 sweeps come next, and configuration table accesses last. During a save,
 scan reads take priority over configuration accesses, so a configuration
-table access then waits at most until the scan ends.
+table access then waits at most until the scan ends. During the
+invalidation after a write-pass error, a configuration table access waits
+at most until the invalidation ends.
 
 An access that has lost its bank to lookups for 8 cycles in a row gets the
 bank in the next cycle. ``lkup_req_ready`` is then low for one cycle, and
@@ -569,7 +593,7 @@ The outcome of each case in which requests meet is given below.
   is a hit and is dropped, and a different page is written into the next
   way.
 - FILTER_CLEAR during events. ``dirty_ready`` falls at most three cycles
-  after the request word is accepted. Events accepted before that are
+  after the FILTER_CLEAR is decided (section 3.2). Events accepted before that are
   filtered against the old contents and logged. The clear then empties all
   128 sets in 128 cycles, and ``dirty_ready`` rises after it.
 - A save and the dirty log on the AXI write channel. Bursts are granted
@@ -732,6 +756,10 @@ reserve (advanced when an entry is accepted), issue (advanced when the line
 holding entries is sent) and tail (advanced when that write's response
 returns). Entry pointer *p* is at slot *p* mod 2\ :sup:`LOG_SIZE`, at
 address LOG_BASE + 8 x slot. Entries from head to tail are in memory.
+The issue pointer passes a line no earlier than the edge that offers its
+write address and no later than the edge that transfers its data beat.
+After an AXI reset, the entries of a line in that span are either lost and
+counted or written again.
 
 The log entry format is listed below.
 
@@ -770,10 +798,16 @@ timeout until RESUME.
 RESUME of guest *g* sends resume(*g*). The IOMMU answers it with one
 resumed message for *g*, and the state becomes resumed.
 
-The queue-control link holds at most one request at a time. A stop that
-timed out still owes the condition messages that had not arrived, and the
-block tracks them (guest and missing conditions). Those late messages are
-accepted without effect. While a stop still owes messages, no new stop or
+The queue-control link holds at most one request at a time. A message
+answers a request only if it is taken after the edge that transfers the
+request. A stop that timed out still owes the condition messages that had
+not arrived, and the block tracks them (guest and missing conditions).
+Those late messages are accepted without effect. A stop that is already
+offered on the link when its QUIESCE times out stays there until it is
+taken, and its conditions are then late messages. A stop not yet offered
+is withdrawn: it is never sent and owes nothing. With QUIESCE_TIMEOUT 0
+the state is 4 at once, and the stop is still sent if it can go out at
+once. While a stop still owes messages, no new stop or
 resume is sent: a QUIESCE or RESUME started then shows state 1 or 5 and
 waits, and the counter of a QUIESCE runs during the wait. A RESUME of a
 guest whose stop timed out is therefore sent only after the late messages
@@ -782,8 +816,9 @@ A resume has no timeout. The timeout also covers the log drain, so a
 stalled fabric ends a quiesce in state 4.
 
 Any other message that the current state does not expect (another guest, a
-repeated condition, a resumed message with no resume outstanding) is
-accepted, has no other effect, and sets the protocol error flag.
+repeated condition, a resumed message with no resume outstanding, a
+message taken before its request's transfer) is accepted, has no other
+effect, and sets the protocol error flag.
 ``qctl_rsp_ready`` is high whenever the block is out of reset.
 
 9.1 Model results

@@ -153,7 +153,7 @@ scan ends when the slow bank has read its 256th row, so the device-ID scan
 takes at most 9 x 256 = 2,304 cycles. Lookups spread over several banks
 take fewer slots from each, so no pattern is slower. The same bound of one
 slot in nine holds for restore writes into a bank queue and for a
-configuration access outside a save.
+configuration access made outside a save and outside an invalidation.
 
 Map and context macros have no write mask. A configuration write of part
 of a row (one 64-bit word of a 128-bit context row) is a read-modify-write
@@ -504,8 +504,9 @@ Total                    20              49.0
 The standard cells are estimated at about as much again, about 50 mW,
 until the workload run gives their activity. The block then draws about
 100 mW over 0.028 mm2, near 3.5 W/mm2, or about 160 mA at 0.63 V. The
-static IR limit is 3% per rail, which is 19 mV at 0.63 V. The M8 and M9
-mesh is therefore dense, and its pitch is set from the first power run.
+static IR limit is 3% per rail, which is 19 mV at 0.63 V, so the drop is
+analysed with the currents of the SS corner. The M8 and M9 mesh is
+therefore dense, and its pitch is set from the first power run.
 These figures rest on the abstract macro views and are estimates.
 
 10. Clock tree
@@ -628,10 +629,11 @@ Scan flops, clock tree, buffers      8,000
 Total                                50,000
 ==================================== ===============
 
-The interface specification states the scan figures for eight entries a
-cycle (256 cycles, and 2,304 under lookups). A smaller ``SCAN_WIDTH``
-scales both by 8 / ``SCAN_WIDTH``, and that section must then be changed
-with it.
+The scan figures scale by 8 / ``SCAN_WIDTH``: 256 cycles, and 2,304 under
+lookups, at width 8, and 512 and 4,608 at width 4 (interface
+specification, section 5.3). ``SAVE_SCAN_CYCLES`` is sized for the longest
+scan, 9 x 2,048 / ``SCAN_WIDTH`` cycles, so it has 12 bits at width 8 and
+13 at width 4.
 
 12. Verification
 ================
@@ -655,6 +657,9 @@ Run                         Content
                             bank 3) during a save, a restore and configuration
                             reads, each with a cycle bound. A save with
                             back-to-back configuration writes to other guests.
+                            A save under lookups that swing between banks 3
+                            and 7 every 9 cycles, with ``SAVE_SCAN_CYCLES``
+                            checked against the span of held-back lookups.
 ``test=save_restore``       Guest 9 owning domain group 5 and device group 7
                             saved and restored and compared with the model.
                             Context words alone and back to back. Write-pass
@@ -669,7 +674,12 @@ Run                         Content
                             per-guest enable, reset at every set of a clear.
 ``test=quiesce``            Conditions in every order, timeout, late and
                             unexpected messages, resume, completion with a
-                            stalled fabric, each model counterexample.
+                            stalled fabric, each model counterexample. A
+                            QUIESCE that times out behind a stop that owes
+                            messages, then a RESUME before and after the
+                            late message. Messages taken before and at the
+                            edge that transfers a stop, a resume or a
+                            timed-out stop.
 ``test=reset_block``        ``rst_n`` in each beat of a burst and with a
                             response outstanding against a fabric that is not
                             reset, ``rst_n`` alone in every kind of traffic,
@@ -682,6 +692,13 @@ Run                         Content
 ``test=config``             Every register and opcode, error and busy
                             statuses, every table kind, response
                             back-pressure.
+``test=restore_window``     Writes of ``RESTORE_BASE`` and ``RESTORE_LINES``
+                            in every decision cycle of both passes and the
+                            invalidation, and the one-cycle window of a
+                            RESTORE with a bad length.
+``test=log_window``         Writes of ``LOG_BASE`` and ``LOG_SIZE`` in every
+                            phase of a log line, under sustained events and
+                            with events still in the filter.
 =========================== ===================================================
 
 The workload run prints the figures below, which sign-off compares with
@@ -703,6 +720,13 @@ Figure                                      Measured over               Limit
 =========================================== =========================== =====
 
 The design is expected to give 256, 0 and 4 at ``SCAN_WIDTH`` = 8.
+
+The bench takes the block's scan width from ``+scan_width`` (8 when
+absent) for every bound that depends on it. ``make check-scan-width4``
+builds the bench on a copy of the RTL whose default ``SCAN_WIDTH`` is 4
+and runs ``test=scan_load``, the swinging-lookup save of
+``test=arbitration`` alone, where the scan lasts about 4,600 cycles.
+``make check-scan-width4-bad`` shows that a 12-bit count fails that run.
 
 12.2 Models
 -----------
@@ -729,7 +753,9 @@ measure:
   layers of the placed design (run in CI),
 - a scan shift simulation through every chain,
 - a four-state Icarus simulation in which no control output is unknown
-  after reset.
+  after reset,
+- the bench's ``test=scan_load`` on the RTL at ``SCAN_WIDTH`` 4 (run in CI
+  and at sign-off).
 
 13. Sign-off
 ============

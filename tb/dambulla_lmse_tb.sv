@@ -184,6 +184,9 @@ module dambulla_lmse_tb;
   bit     block_up        = 0;
   string  run_name;
 
+  // SCAN_WIDTH of the block, from +scan_width: device banks read a cycle
+  int     scan_width      = 8;
+
   // figures
   int     lookup_latency_max = 0;
   longint dirty_stalls       = 0;
@@ -198,6 +201,11 @@ module dambulla_lmse_tb;
   localparam int LOOKUP_BANK3  = 2;
   localparam int LOOKUP_SPARSE = 3;
   localparam int LOOKUP_LIST   = 4;
+  localparam int LOOKUP_SWING  = 5;
+
+  // swing mode: device banks 3 and 7 in turn, a run of cycles each
+  localparam int SWING_RUN       = 9;
+  localparam int SWING_BANKS [2] = '{3, 7};
 
   class lookup_request;
     longint    accepted;
@@ -216,6 +224,13 @@ module dambulla_lmse_tb;
   int     ready_low_run     = 0;
   int     ready_high_run    = 0;
   int     ready_low_cycles  = 0;
+  longint swing_start       = 0;
+
+  // lookups held back by lkup_req_ready
+  bit     held_watch        = 0;
+  longint held_first        = -1;
+  longint held_last         = -1;
+  int     held_count        = 0;
 
   function automatic string id_name(int id);
     return id >= 2048 ? $sformatf("domain %0d", id - 2048) : $sformatf("device %0d", id);
@@ -257,6 +272,13 @@ module dambulla_lmse_tb;
       tables.allowed(request.id, request.allowed);
       lookups.push_back(request);
       lookup_count++;
+    end
+
+    if (held_watch && block_up && rst_q && rst_n && lkup_req_valid && !lkup_req_ready) begin
+      if (held_first < 0)
+        held_first = cycle;
+      held_last = cycle;
+      held_count++;
     end
 
     // single-cycle stalls of the lookup port
@@ -301,6 +323,11 @@ module dambulla_lmse_tb;
           lkup_req_index <= {2'(random32()), 8'(random32()), 1'(hot_bank - 8)};
         else
           lkup_req_index <= {8'(random32()), 3'(hot_bank)};
+      end
+      LOOKUP_SWING: begin
+        lkup_req_valid <= 1;
+        lkup_req_map   <= 0;
+        lkup_req_index <= {8'(random32()), 3'(SWING_BANKS[((cycle - swing_start) / SWING_RUN) % 2])};
       end
       LOOKUP_LIST: begin
         if (lookup_list.size() != 0) begin
@@ -488,6 +515,12 @@ module dambulla_lmse_tb;
   longint   conditions_edge     = 0;
   longint   quiesce_reserve     = 0;
   longint   resumed_edge        = 0;
+  longint   owed_paid_edge      = -1;
+  longint   qctl_message_edge   = -1;
+  longint   qctl_offer_edge     = -1;
+  longint   qctl_transfer_edge  = -1;
+  int       qctl_offers         = 0;
+  bit       qctl_valid_q        = 0;
 
   function automatic cfg_request cfg_issue(bit [3:0] opcode, bit [51:0] operand, bit [63:0] data = 0,
                                            int expect_status = ST_OK);
@@ -694,27 +727,56 @@ module dambulla_lmse_tb;
   // ==========================================================================
 
   task automatic monitor_qctl();
-    if (qctl_req_valid && qctl_req_ready && rst_n && rst_q && checks_on) begin
-      if (qctl_held_request)
-        fail($sformatf("qctl request op %0d guest %0d sent while a timed-out stop owes messages", qctl_req_op, qctl_req_guest));
-      else if (!qctl_expect_request)
-        fail($sformatf("qctl request op %0d guest %0d with no command", qctl_req_op, qctl_req_guest));
-      else if (qctl_req_op != qctl_expect_op || qctl_req_guest != qctl_expect_guest)
-        fail($sformatf("qctl request op %0d guest %0d, expected op %0d guest %0d", qctl_req_op, qctl_req_guest,
-                       qctl_expect_op, qctl_expect_guest));
-      qctl_expect_request = 0;
+    if (!rst_n || !rst_q || !checks_on) begin
+      qctl_valid_q = 0;
+      return;
     end
-    if (qctl_rsp_valid && qctl_rsp_ready && rst_n && rst_q && checks_on) begin
+
+    // Messages before requests: one taken at the edge that transfers a
+    // request cannot answer it
+    if (qctl_rsp_valid && qctl_rsp_ready) begin
+      bit owed_before = quiesce.owes();
+      qctl_message_edge = cycle;
       if (quiesce.message(int'(qctl_rsp_code), qctl_rsp_guest)) begin
         conditions_edge = cycle;
         quiesce_reserve = ring.reserve;
       end
       if (qctl_rsp_code == QMSG_RESUMED)
         resumed_edge = cycle;
+      if (owed_before && !quiesce.owes())
+        owed_paid_edge = cycle;
       if (qctl_held_request && !quiesce.owes()) begin
         qctl_held_request   = 0;
         qctl_expect_request = 1;
       end
+    end
+
+    // offers
+    if (qctl_req_valid && !qctl_valid_q) begin
+      qctl_offers++;
+      qctl_offer_edge = cycle;
+    end
+    if (qctl_req_valid && qctl_expect_request)
+      quiesce.offered = 1;
+    qctl_valid_q = qctl_req_valid;
+
+    // transfers
+    if (qctl_req_valid && qctl_req_ready) begin
+      qctl_transfer_edge = cycle;
+      if (quiesce.owed_on_link()) begin
+        if (qctl_req_op != QOP_STOP || qctl_req_guest != quiesce.owed_guest)
+          fail($sformatf("qctl request op %0d guest %0d, expected the timed-out stop of guest %0d",
+                         qctl_req_op, qctl_req_guest, quiesce.owed_guest));
+      end else if (qctl_held_request) begin
+        fail($sformatf("qctl request op %0d guest %0d sent while a timed-out stop owes messages", qctl_req_op, qctl_req_guest));
+      end else if (!qctl_expect_request) begin
+        fail($sformatf("qctl request op %0d guest %0d with no command", qctl_req_op, qctl_req_guest));
+      end else if (qctl_req_op != qctl_expect_op || qctl_req_guest != qctl_expect_guest) begin
+        fail($sformatf("qctl request op %0d guest %0d, expected op %0d guest %0d", qctl_req_op, qctl_req_guest,
+                       qctl_expect_op, qctl_expect_guest));
+      end
+      quiesce.transfer();
+      qctl_expect_request = 0;
     end
   endtask
 
@@ -1427,10 +1489,11 @@ module dambulla_lmse_tb;
       end
     endtask
 
+    // Bounds are set for a scan width of 8
     task automatic finish_save(int expect_status = SAVE_DONE, int bound = 6000, int also = -1);
       bit [63:0] value;
       int        status;
-      wait_result(REG_SAVE_RESULT, SAVE_RUNNING, SAVE_RUNNING, value, bound);
+      wait_result(REG_SAVE_RESULT, SAVE_RUNNING, SAVE_RUNNING, value, bound * 8 / scan_width);
       status = int'(value[3:0]);
       if (status != expect_status && status != also)
         fail($sformatf("save ended with status %0d, expected %0d (result %h)", status, expect_status, value));
@@ -1452,10 +1515,24 @@ module dambulla_lmse_tb;
       save_tracking = 0;
     endtask
 
+    function automatic int scan_quiet();
+      return 2048 / scan_width;
+    endfunction
+
+    function automatic int scan_limit();
+      return 9 * 2048 / scan_width;
+    endfunction
+
+    function automatic int scan_count_bits();
+      return $clog2(scan_limit() + 1);
+    endfunction
+
     task automatic read_scan_cycles(output int scan_cycles);
       bit [63:0] value;
       reg_read(REG_SAVE_SCAN_CYCLES, value);
-      scan_cycles = int'(value[11:0]);
+      if (value >> scan_count_bits() != 0)
+        fail($sformatf("SAVE_SCAN_CYCLES %h has bits set above its %0d-bit count", value, scan_count_bits()));
+      scan_cycles = int'(value[31:0]);
     endtask
 
     task automatic save_guest(bit [7:0] guest, bit [47:0] base, int bound = 6000);
@@ -1674,6 +1751,8 @@ module dambulla_lmse_tb;
     // Quiesce steps
     // ========================================================================
 
+    bit [63:0] quiesce_result;
+
     // Reads QUIESCE_RESULT and checks it against the model, which learns
     // done and timeout from the block.
     task automatic quiesce_poll(output int state);
@@ -1681,7 +1760,8 @@ module dambulla_lmse_tb;
       bit         allowed [7];
       longint     elapsed;
       cfg_wait(request);
-      state   = int'(request.rdata[3:0]);
+      quiesce_result = request.rdata;
+      state          = int'(request.rdata[3:0]);
       elapsed = cycle - quiesce_edge;
       foreach (allowed[i])
         allowed[i] = 0;
@@ -1814,8 +1894,8 @@ module dambulla_lmse_tb;
       image_a = save_image;
       read_scan_cycles(scan_cycles);
       $display("FIGURE save_scan_cycles %0d", scan_cycles);
-      if (scan_cycles != 256)
-        fail($sformatf("device-ID scan took %0d cycles without lookups", scan_cycles));
+      if (scan_cycles != scan_quiet())
+        fail($sformatf("device-ID scan took %0d cycles without lookups, expected %0d", scan_cycles, scan_quiet()));
 
       // events on repeated sets with lookups every cycle
       sets = '{17, 18};
@@ -2380,7 +2460,7 @@ module dambulla_lmse_tb;
       save_guest(9, SAVE_A, 4000);
       read_scan_cycles(scan_cycles);
       note($sformatf("device scan of %0d cycles under random lookups", scan_cycles));
-      if (scan_cycles > 2304)
+      if (scan_cycles > scan_limit())
         fail($sformatf("device scan took %0d cycles under random lookups", scan_cycles));
       lookup_mode       = LOOKUP_BANK3;
       lookup_single_low = 1;
@@ -2389,7 +2469,7 @@ module dambulla_lmse_tb;
       lookup_single_low = 0;
       read_scan_cycles(scan_cycles);
       note($sformatf("device scan of %0d cycles with lookups on bank 3, ready low %0d cycles", scan_cycles, ready_low_cycles));
-      if (scan_cycles > 2304)
+      if (scan_cycles > scan_limit())
         fail($sformatf("device scan took %0d cycles with lookups on bank 3", scan_cycles));
 
       begin_test("review1_save_under_lookups_each_bank");
@@ -2400,7 +2480,7 @@ module dambulla_lmse_tb;
         save_guest(9, SAVE_A, 4000);
         lookup_single_low = 0;
         read_scan_cycles(scan_cycles);
-        if (scan_cycles > 2304)
+        if (scan_cycles > scan_limit())
           fail($sformatf("device scan took %0d cycles with lookups on bank %0d", scan_cycles, bank));
       end
       hot_bank    = 3;
@@ -2452,7 +2532,7 @@ module dambulla_lmse_tb;
       start_save(9);
       for (int i = 0; i < 8; i++) begin
         request = cfg_issue(OP_TABLE_READ, id_operand(8 * random_range(0, 255) + 3));
-        cfg_wait(request, 2304 + 600);
+        cfg_wait(request, scan_limit() + 600);
       end
       finish_save(SAVE_DONE, 4000);
       lookup_mode = LOOKUP_OFF;
@@ -2472,7 +2552,7 @@ module dambulla_lmse_tb;
       finish_save(SAVE_DONE, 4000);
       wait_puts();
       read_scan_cycles(scan_cycles);
-      if (scan_cycles != 256)
+      if (scan_cycles != scan_quiet())
         fail($sformatf("device scan took %0d cycles with configuration writes", scan_cycles));
       sweep(ids);
 
@@ -2506,6 +2586,69 @@ module dambulla_lmse_tb;
             fail($sformatf("table read of %s behind SAVE gave %h, model %h", id_name(domain_ids[i]),
                            requests[spacer + 1 + i].rdata, tables.entry[domain_ids[i]]));
       end
+
+      begin_test("scan_cycles_under_swinging_lookups");
+      scan_under_swing();
+    endtask
+
+    // ========================================================================
+    // Run: scan_load
+    // ========================================================================
+
+    localparam bit [7:0] SCAN_GUEST        = 66;
+
+    // release 1.0 stopped its 12-bit count here
+    localparam int       RELEASE1_SCAN_MAX = 4095;
+
+    // Half of the device entries go to one guest, in both halves of every
+    // row and every bank. A save of that guest then runs under a lookup in
+    // every cycle, to bank 3 and bank 7 in turn.
+    task automatic scan_under_swing();
+      int scan_cycles;
+      int span;
+
+      for (int id = 0; id < 2048; id++)
+        if (((id ^ (id >> 3)) & 1) == 0)
+          put_entry(id, make_entry(SCAN_GUEST));
+      wait_puts(8000);
+
+      swing_start = cycle;
+      lookup_mode = LOOKUP_SWING;
+      wait_cycles(20);
+      held_first = -1;
+      held_last  = -1;
+      held_count = 0;
+      held_watch = 1;
+      set_save_base(SAVE_B);
+      start_save(SCAN_GUEST);
+      finish_save(SAVE_DONE, 4000);
+      held_watch  = 0;
+      lookup_mode = LOOKUP_OFF;
+      read_scan_cycles(scan_cycles);
+
+      span = held_last >= 0 ? int'(held_last - held_first) + 1 : 0;
+      note($sformatf("device scan of %0d cycles with lookups on banks 3 and 7 in turn, %0d held back over %0d cycles",
+                     scan_cycles, held_count, span));
+
+      // Only the device scan takes a bank from these lookups, so every held
+      // cycle is a scan read and the held span lies inside the scan. At
+      // either end the scan wants both swinging banks within one run, and a
+      // bank wanted from the start of its run is lost eight times and taken
+      // at the ninth cycle, which holds a lookup back. Each end of the scan
+      // therefore lies within one run of the held span.
+      if (held_count == 0)
+        fail("no lookup was held back by the device scan");
+      else if (scan_cycles < span || scan_cycles > span + 2 * SWING_RUN)
+        fail($sformatf("SAVE_SCAN_CYCLES %0d, lookups held back over %0d cycles", scan_cycles, span));
+      if (scan_cycles == RELEASE1_SCAN_MAX || scan_cycles == (1 << scan_count_bits()) - 1)
+        fail($sformatf("SAVE_SCAN_CYCLES saturated at %0d", scan_cycles));
+      if (scan_cycles > scan_limit())
+        fail($sformatf("device scan took %0d cycles, above %0d", scan_cycles, scan_limit()));
+    endtask
+
+    task automatic run_scan_load();
+      begin_test("scan_cycles_under_swinging_lookups");
+      scan_under_swing();
     endtask
 
     // ========================================================================
@@ -3076,6 +3219,378 @@ module dambulla_lmse_tb;
       u_memory.b_latency_max = 6;
       check_log();
       resume_guest(40);
+
+      begin_test("quiesce_withdrawn_stop_resume_first");
+      withdrawn_stop(70, 0);
+
+      begin_test("quiesce_withdrawn_stop_resume_last");
+      withdrawn_stop(90, 1);
+
+      begin_test("quiesce_conditions_before_transfer");
+      conditions_before_transfer(110);
+
+      begin_test("quiesce_resumed_before_transfer");
+      resumed_before_transfer(111);
+
+      begin_test("quiesce_message_at_transfer_edge");
+      message_at_transfer_edge(112, 113);
+
+      begin_test("quiesce_late_message_before_transfer");
+      late_before_transfer(114);
+
+      begin_test("quiesce_late_message_at_transfer_edge");
+      late_at_transfer_edge(115);
+
+      begin_test("quiesce_timeout_zero");
+      timeout_zero(116);
+
+      begin_test("quiesce_held_stop_taken_near_next_command");
+      for (int offset = -1; offset <= 4; offset++)
+        held_stop_near_command(117, 118, offset);
+
+      begin_test("quiesce_stop_taken_near_its_timeout");
+      for (int offset = 18; offset <= 28; offset++)
+        stop_near_timeout(119, offset);
+    endtask
+
+    // ========================================================================
+    // Quiesce link order
+    // ========================================================================
+
+    // Cycles from the event that frees the link to the offer of the request
+    // that waited for it
+    localparam int OFFER_BOUND = 4;
+
+    task automatic expect_quiesce(int state_wanted, bit error_wanted, string when);
+      int state;
+      quiesce_poll(state);
+      if (state != state_wanted || quiesce_result[4] != error_wanted)
+        fail($sformatf("%s: QUIESCE_RESULT state %0d protocol error %0d, expected state %0d protocol error %0d",
+                       when, state, quiesce_result[4], state_wanted, error_wanted));
+    endtask
+
+    task automatic clear_protocol_error();
+      reg_write(REG_QUIESCE_RESULT, 64'h10);
+    endtask
+
+    task automatic wait_offer(int offers, int bound, string what);
+      int n = 0;
+      while (qctl_offers == offers && n < bound) begin
+        @(posedge clk);
+        n++;
+      end
+      if (qctl_offers == offers)
+        fail($sformatf("%s not offered within %0d cycles", what, bound));
+    endtask
+
+    task automatic wait_paid(int bound);
+      int n = 0;
+      while (quiesce.owes() && n < bound) begin
+        @(posedge clk);
+        n++;
+      end
+      if (quiesce.owes())
+        fail($sformatf("late messages of guest %0d not in after %0d cycles", quiesce.owed_guest, bound));
+    endtask
+
+    // A stop that times out after its transfer owes its invalidations. A
+    // second QUIESCE waits behind it and times out before its stop is
+    // offered, so that stop is withdrawn and owes nothing. A RESUME of the
+    // second guest then goes out once the late message is in.
+    task automatic withdrawn_stop(bit [7:0] first, bit resume_last);
+      bit [7:0]   second = first + 9;
+      int         offers;
+      longint     free_edge;
+      cfg_request resume;
+
+      reg_write(REG_QUIESCE_TIMEOUT, 50);
+      u_iommu.delay_min   = 30;
+      u_iommu.delay_max   = 30;
+      u_iommu.next_order  = '{QMSG_FETCH, QMSG_EVENTS, QMSG_INVALIDATE};
+      u_iommu.next_delays = '{5, 7, 600};
+      command(OP_QUIESCE, first, ST_MODEL);
+      wait_cycles(50);
+      expect_quiesce(QS_TIMEOUT, 0, $sformatf("stop of guest %0d past its timeout", first));
+      if (!quiesce.owes())
+        fail($sformatf("stop of guest %0d timed out owing nothing", first));
+
+      offers = qctl_offers;
+      command(OP_QUIESCE, second, ST_MODEL);
+      expect_quiesce(QS_STOPPING, 0, $sformatf("QUIESCE of guest %0d behind the owed message", second));
+      wait_cycles(50);
+      expect_quiesce(QS_TIMEOUT, 0, $sformatf("waiting stop of guest %0d past its timeout", second));
+      if (qctl_offers != offers)
+        fail($sformatf("stop of guest %0d offered while guest %0d owes its invalidations", second, first));
+
+      reg_write(REG_QUIESCE_TIMEOUT, 24'hFF_FFFF);
+      if (resume_last) begin
+        wait_paid(1000);
+        wait_cycles(10);
+        expect_quiesce(QS_TIMEOUT, 0, $sformatf("late message of guest %0d in", first));
+      end
+      offers = qctl_offers;
+      resume = cfg_issue(OP_RESUME, {44'h0, second}, 0, ST_MODEL);
+      cfg_wait(resume);
+      expect_quiesce(QS_RESUMING, 0, $sformatf("RESUME of guest %0d", second));
+      if (!resume_last) begin
+        wait_paid(1000);
+        expect_quiesce(QS_RESUMING, 0, $sformatf("late message of guest %0d in", first));
+      end
+
+      // resume offered once the link is free
+      free_edge = resume_last ? resume.header_edge : owed_paid_edge;
+      wait_offer(offers, 50, $sformatf("resume of guest %0d", second));
+      if (qctl_offers > offers + 1)
+        fail($sformatf("%0d requests offered for one RESUME", qctl_offers - offers));
+      else if (qctl_offers == offers + 1 && (qctl_offer_edge < free_edge || qctl_offer_edge > free_edge + OFFER_BOUND))
+        fail($sformatf("resume of guest %0d offered %0d cycles after the %s", second, qctl_offer_edge - free_edge,
+                       resume_last ? "RESUME" : "late message"));
+      wait_quiesce(QS_RESUMED, 1000);
+      expect_quiesce(QS_RESUMED, 0, $sformatf("resume of guest %0d answered", second));
+
+      u_iommu.delay_min = 1;
+      u_iommu.delay_max = 12;
+      quiesce_guest(first);
+      resume_guest(first);
+      quiesce_guest(second);
+      resume_guest(second);
+    endtask
+
+    // The IOMMU sends all three conditions while it holds the stop back
+    task automatic conditions_before_transfer(bit [7:0] guest);
+      int offers = qctl_offers;
+
+      u_iommu.hold_ready = 1;
+      for (int code = QMSG_FETCH; code <= QMSG_EVENTS; code++)
+        u_iommu.send_on_offer(code, guest);
+      command(OP_QUIESCE, guest, ST_MODEL);
+      wait_offer(offers, 100, $sformatf("stop of guest %0d", guest));
+      wait_cycles(30);
+      expect_quiesce(QS_STOPPING, 1, "conditions sent before the stop was taken");
+      clear_protocol_error();
+      u_iommu.hold_ready = 0;
+      wait_quiesce(QS_DONE);
+      expect_quiesce(QS_DONE, 0, "conditions sent after the stop was taken");
+      resume_guest(guest);
+    endtask
+
+    // The IOMMU answers the resume while it holds it back
+    task automatic resumed_before_transfer(bit [7:0] guest);
+      int offers;
+
+      quiesce_guest(guest);
+      offers = qctl_offers;
+      u_iommu.hold_ready = 1;
+      u_iommu.send_on_offer(QMSG_RESUMED, guest);
+      command(OP_RESUME, guest, ST_MODEL);
+      wait_offer(offers, 100, $sformatf("resume of guest %0d", guest));
+      wait_cycles(30);
+      expect_quiesce(QS_RESUMING, 1, "resumed sent before the resume was taken");
+      clear_protocol_error();
+      u_iommu.hold_ready = 0;
+      wait_quiesce(QS_RESUMED);
+      expect_quiesce(QS_RESUMED, 0, "resumed sent after the resume was taken");
+    endtask
+
+    // The fetch condition is taken at the very edge that transfers the stop,
+    // which is the first edge of the offer. The edge is learnt from a stop
+    // of another guest.
+    task automatic message_at_transfer_edge(bit [7:0] first, bit [7:0] guest);
+      cfg_request request;
+      longint     latency;
+      int         n = 0;
+
+      request = cfg_issue(OP_QUIESCE, {44'h0, first}, 0, ST_MODEL);
+      cfg_wait(request);
+      wait_quiesce(QS_DONE);
+      latency = qctl_transfer_edge - request.header_edge;
+      if (qctl_offer_edge != qctl_transfer_edge)
+        fail($sformatf("stop of guest %0d offered at %0d and taken at %0d with qctl_req_ready high", first,
+                       qctl_offer_edge, qctl_transfer_edge));
+      resume_guest(first);
+
+      u_iommu.auto_respond = 0;
+      request = cfg_issue(OP_QUIESCE, {44'h0, guest}, 0, ST_MODEL);
+      while (request.header_edge < 0 && n < 100) begin
+        @(posedge clk);
+        n++;
+      end
+      u_iommu.send_at(QMSG_FETCH, guest, request.header_edge + latency);
+      cfg_wait(request);
+      wait_cycles(20);
+      if (qctl_offer_edge != request.header_edge + latency || qctl_transfer_edge != qctl_offer_edge ||
+          qctl_message_edge != qctl_transfer_edge)
+        fail($sformatf("stop offered %0d, taken %0d and fetch condition taken %0d cycles after QUIESCE, planned all at %0d",
+                       qctl_offer_edge - request.header_edge, qctl_transfer_edge - request.header_edge,
+                       qctl_message_edge - request.header_edge, latency));
+      u_iommu.send(QMSG_INVALIDATE, guest, 1);
+      u_iommu.send(QMSG_EVENTS, guest, 1);
+      wait_cycles(20);
+      expect_quiesce(QS_STOPPING, 1, "fetch condition taken at the edge of the transfer");
+      clear_protocol_error();
+      u_iommu.send(QMSG_FETCH, guest, 1);
+      wait_quiesce(QS_DONE);
+      expect_quiesce(QS_DONE, 0, "fetch condition sent after the transfer");
+      u_iommu.auto_respond = 1;
+      resume_guest(guest);
+    endtask
+
+    // A stop offered and held back times out owing all three conditions. A
+    // condition sent before the stop is taken is no late message.
+    task automatic late_before_transfer(bit [7:0] guest);
+      int offers = qctl_offers;
+
+      reg_write(REG_QUIESCE_TIMEOUT, 50);
+      u_iommu.hold_ready = 1;
+      command(OP_QUIESCE, guest, ST_MODEL);
+      wait_offer(offers, 100, $sformatf("stop of guest %0d", guest));
+      wait_cycles(50);
+      expect_quiesce(QS_TIMEOUT, 0, $sformatf("held stop of guest %0d past its timeout", guest));
+      u_iommu.send(QMSG_FETCH, guest, 1);
+      wait_cycles(20);
+      expect_quiesce(QS_TIMEOUT, 1, "condition of the timed-out stop sent before it was taken");
+      clear_protocol_error();
+
+      reg_write(REG_QUIESCE_TIMEOUT, 24'hFF_FFFF);
+      offers = qctl_offers;
+      command(OP_RESUME, guest, ST_MODEL);
+      wait_cycles(20);
+      expect_quiesce(QS_RESUMING, 0, $sformatf("RESUME of guest %0d behind its held stop", guest));
+      if (qctl_offers != offers)
+        fail($sformatf("resume of guest %0d offered while its stop was still held", guest));
+      u_iommu.hold_ready = 0;
+      wait_paid(200);
+      wait_offer(offers, 200, $sformatf("resume of guest %0d", guest));
+      if (qctl_offer_edge > owed_paid_edge + OFFER_BOUND)
+        fail($sformatf("resume of guest %0d offered %0d cycles after the late messages", guest,
+                       qctl_offer_edge - owed_paid_edge));
+      wait_quiesce(QS_RESUMED);
+      expect_quiesce(QS_RESUMED, 0, "late messages sent after the stop was taken");
+    endtask
+
+    // The held stop is taken at the same edge as one of its late conditions
+    task automatic late_at_transfer_edge(bit [7:0] guest);
+      int     offers = qctl_offers;
+      longint release_at;
+
+      reg_write(REG_QUIESCE_TIMEOUT, 50);
+      u_iommu.hold_ready   = 1;
+      u_iommu.auto_respond = 0;
+      command(OP_QUIESCE, guest, ST_MODEL);
+      wait_offer(offers, 100, $sformatf("stop of guest %0d", guest));
+      wait_cycles(50);
+      expect_quiesce(QS_TIMEOUT, 0, $sformatf("held stop of guest %0d past its timeout", guest));
+      reg_write(REG_QUIESCE_TIMEOUT, 24'hFF_FFFF);
+
+      release_at         = cycle + 20;
+      u_iommu.ready_from = release_at;
+      u_iommu.hold_ready = 0;
+      u_iommu.send_at(QMSG_EVENTS, guest, release_at);
+      wait_cycles(30);
+      if (qctl_transfer_edge != release_at || qctl_message_edge != release_at)
+        fail($sformatf("held stop taken at %0d and its condition at %0d, planned both at %0d", qctl_transfer_edge,
+                       qctl_message_edge, release_at));
+      u_iommu.send(QMSG_FETCH, guest, 1);
+      u_iommu.send(QMSG_INVALIDATE, guest, 1);
+      wait_cycles(20);
+      expect_quiesce(QS_TIMEOUT, 1, "late condition taken at the edge of the transfer");
+      if (!quiesce.owes())
+        fail("model owes nothing after a late condition at the edge of the transfer");
+      clear_protocol_error();
+      u_iommu.send(QMSG_EVENTS, guest, 1);
+      wait_paid(100);
+      u_iommu.auto_respond = 1;
+      resume_guest(guest);
+      expect_quiesce(QS_RESUMED, 0, "late condition sent after the transfer");
+    endtask
+
+    // With no time allowed the stop times out as it is offered, so it is
+    // still sent and its conditions all come late
+    task automatic timeout_zero(bit [7:0] guest);
+      int offers = qctl_offers;
+
+      reg_write(REG_QUIESCE_TIMEOUT, 0);
+      command(OP_QUIESCE, guest, ST_MODEL);
+      expect_quiesce(QS_TIMEOUT, 0, "QUIESCE with a timeout of 0");
+      wait_cycles(40);
+      expect_quiesce(QS_TIMEOUT, 0, $sformatf("conditions of guest %0d after a timeout of 0", guest));
+      if (qctl_offers != offers + 1)
+        fail($sformatf("%0d stops of guest %0d offered with a timeout of 0", qctl_offers - offers, guest));
+      reg_write(REG_QUIESCE_TIMEOUT, 24'hFF_FFFF);
+      resume_guest(guest);
+    endtask
+
+    // A held stop that timed out is taken at an edge near the one that
+    // accepts the next QUIESCE, whose stop still waits behind the late
+    // messages: a condition for it is unexpected whatever the order.
+    task automatic held_stop_near_command(bit [7:0] held, bit [7:0] guest, int offset);
+      cfg_request request;
+      longint     release_at;
+      int         offers = qctl_offers;
+
+      reg_write(REG_QUIESCE_TIMEOUT, 30);
+      u_iommu.hold_ready   = 1;
+      u_iommu.auto_respond = 0;
+      command(OP_QUIESCE, held, ST_MODEL);
+      wait_offer(offers, 100, $sformatf("stop of guest %0d", held));
+      wait_cycles(30);
+      expect_quiesce(QS_TIMEOUT, 0, $sformatf("held stop of guest %0d past its timeout", held));
+      reg_write(REG_QUIESCE_TIMEOUT, 24'hFF_FFFF);
+
+      // QUIESCE accepted at a planned edge, the held stop taken at an offset
+      request            = cfg_issue(OP_QUIESCE, {44'h0, guest}, 0, ST_MODEL);
+      request.not_before = cycle + 10;
+      release_at         = request.not_before + 1 + offset;
+      u_iommu.ready_from = release_at;
+      u_iommu.hold_ready = 0;
+      cfg_wait(request);
+      wait_cycles(20);
+      if (qctl_transfer_edge - request.header_edge != offset)
+        fail($sformatf("held stop taken %0d edges after the QUIESCE, planned %0d",
+                       qctl_transfer_edge - request.header_edge, offset));
+
+      u_iommu.send(QMSG_FETCH, guest, 1);
+      wait_cycles(10);
+      expect_quiesce(QS_STOPPING, 1, $sformatf("condition of guest %0d before its stop, held stop taken %0d edges after",
+                                               guest, offset));
+      clear_protocol_error();
+      u_iommu.auto_respond = 1;
+      for (int code = QMSG_FETCH; code <= QMSG_EVENTS; code++)
+        u_iommu.send(code, held, 1);
+      wait_quiesce(QS_DONE);
+      expect_quiesce(QS_DONE, 0, $sformatf("stop of guest %0d answered after the late messages", guest));
+      resume_guest(guest);
+    endtask
+
+    // A stop held back and taken at an edge near its timeout owes its three
+    // conditions either way, and they come late without effect
+    task automatic stop_near_timeout(bit [7:0] guest, int offset);
+      cfg_request request;
+      int         n = 0;
+
+      reg_write(REG_QUIESCE_TIMEOUT, 20);
+      u_iommu.auto_respond = 0;
+      request            = cfg_issue(OP_QUIESCE, {44'h0, guest}, 0, ST_MODEL);
+      request.not_before = cycle + 10;
+      u_iommu.ready_from = request.not_before + 1 + offset;
+      cfg_wait(request);
+      while (qctl_transfer_edge < request.header_edge && n < 100) begin
+        @(posedge clk);
+        n++;
+      end
+      wait_cycles(10);
+      if (qctl_transfer_edge - request.header_edge != offset)
+        fail($sformatf("stop taken %0d edges after the QUIESCE, planned %0d", qctl_transfer_edge - request.header_edge,
+                       offset));
+      expect_quiesce(QS_TIMEOUT, 0, $sformatf("stop taken %0d edges after the QUIESCE past its timeout", offset));
+
+      for (int code = QMSG_FETCH; code <= QMSG_EVENTS; code++)
+        u_iommu.send(code, guest, 1);
+      wait_cycles(20);
+      expect_quiesce(QS_TIMEOUT, 0, $sformatf("late conditions of a stop taken %0d edges after the QUIESCE", offset));
+      reg_write(REG_QUIESCE_TIMEOUT, 24'hFF_FFFF);
+      u_iommu.auto_respond = 1;
+      resume_guest(guest);
     endtask
 
     // ========================================================================
@@ -3869,12 +4384,15 @@ module dambulla_lmse_tb;
     int seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("error_limit=%d", error_limit));
+    void'($value$plusargs("scan_width=%d", scan_width));
     if (!$value$plusargs("test=%s", run_name))
       run_name = "workload";
     seed_random(seed);
     if (!crc32c_self_test())
       fail("CRC-32C check value of 123456789 is not E3069283");
-    $display("run %s seed %0d period %0.3f ns", run_name, seed, period_ns);
+    $display("run %s seed %0d period %0.3f ns scan width %0d", run_name, seed, period_ns, scan_width);
+    if (!(scan_width inside {1, 2, 4, 8}))
+      fail($sformatf("scan width %0d does not divide the eight device banks", scan_width));
 
     steps.power_on();
     case (run_name)
@@ -3890,6 +4408,7 @@ module dambulla_lmse_tb;
       "reset_both":   steps.run_reset_both();
       "restore_window": steps.run_restore_window();
       "log_window":   steps.run_log_window();
+      "scan_load":    steps.run_scan_load();
       default:        fail($sformatf("no run named %s", run_name));
     endcase
 

@@ -648,15 +648,23 @@ package lmse_model_pkg;
     bit       seen [4];
     bit       protocol_error;
 
+    // request of the last command: offered on the link, and taken
+    bit       offered;
+    bit       taken;
+
     // conditions still owed by a stop that timed out
     bit [7:0] owed_guest;
     bit       owed [4];
+    bit       owed_taken;
 
     function void reset();
       state          = QS_IDLE;
       guest          = 0;
       owed_guest     = 0;
       protocol_error = 0;
+      offered        = 0;
+      taken          = 0;
+      owed_taken     = 0;
       foreach (seen[i]) begin
         seen[i] = 0;
         owed[i] = 0;
@@ -675,41 +683,66 @@ package lmse_model_pkg;
       return owed[QMSG_FETCH] || owed[QMSG_INVALIDATE] || owed[QMSG_EVENTS];
     endfunction
 
+    // A stop that owes messages but has not been taken is still on the link
+    function bit owed_on_link();
+      return owes() && !owed_taken;
+    endfunction
+
     function int command(bit [3:0] opcode, bit [7:0] target);
       if (running())
         return ST_BUSY;
-      guest = target;
+      guest   = target;
+      offered = 0;
+      taken   = 0;
       foreach (seen[i])
         seen[i] = 0;
       state = opcode == OP_QUIESCE ? QS_STOPPING : QS_RESUMING;
       return ST_OK;
     endfunction
 
+    // A stop never offered is withdrawn and owes nothing. One offered owes
+    // the conditions that had not arrived, and stays on the link until
+    // taken.
     function void time_out();
-      state      = QS_TIMEOUT;
+      state = QS_TIMEOUT;
+      if (!offered)
+        return;
       owed_guest = guest;
+      owed_taken = taken;
       for (int c = QMSG_FETCH; c <= QMSG_EVENTS; c++)
         owed[c] = !seen[c];
     endfunction
 
-    // Returns 1 when the three conditions are complete.
+    // Transfer of a request, after the messages taken at the same edge
+    function void transfer();
+      if (owed_on_link())
+        owed_taken = 1;
+      else
+        taken = 1;
+    endfunction
+
+    // Returns 1 when the three conditions are complete. A message answers
+    // a request only once that request has been taken.
     function bit message(int code, bit [7:0] from);
       if (code != QMSG_RESUMED && from == owed_guest && owed[code]) begin
-        owed[code] = 0;
+        if (owed_taken)
+          owed[code] = 0;
+        else
+          protocol_error = 1;
         return 0;
       end
-      if (from != guest) begin
+      if (from != guest || !taken) begin
         protocol_error = 1;
         return 0;
       end
       if (code == QMSG_RESUMED) begin
-        if (state == QS_RESUMING && !owes())
+        if (state == QS_RESUMING)
           state = QS_RESUMED;
         else
           protocol_error = 1;
         return 0;
       end
-      if (state != QS_STOPPING || seen[code] || owes()) begin
+      if (state != QS_STOPPING || seen[code]) begin
         protocol_error = 1;
         return 0;
       end

@@ -23,14 +23,18 @@ module lmse_qctl_iommu
   // Settings
   // ==========================================================================
 
-  bit auto_respond   = 1;
-  bit answer_resumes = 1;
-  int ready_pct      = 100;
-  int delay_min      = 1;
-  int delay_max      = 12;
+  bit     auto_respond   = 1;
+  bit     answer_resumes = 1;
+  bit     hold_ready     = 0;
+  longint ready_from     = 0;
+  int     ready_pct      = 100;
+  int     delay_min      = 1;
+  int     delay_max      = 12;
 
-  // condition order for the next stop, empty for a random order
-  int next_order [$];
+  // conditions and their delays for the next stop, empty for a random
+  // order of all three
+  int next_order  [$];
+  int next_delays [$];
 
   // ==========================================================================
   // Messages and requests
@@ -66,9 +70,12 @@ module lmse_qctl_iommu
 
   function automatic void answer_stop(bit [7:0] guest);
     int order [$];
-    if (next_order.size() == 3) begin
-      order = next_order;
+    int delays [$];
+    if (next_order.size() != 0) begin
+      order  = next_order;
+      delays = next_delays;
       next_order.delete();
+      next_delays.delete();
     end else begin
       order = '{QMSG_FETCH, QMSG_INVALIDATE, QMSG_EVENTS};
       for (int i = 2; i > 0; i--) begin
@@ -79,7 +86,35 @@ module lmse_qctl_iommu
       end
     end
     foreach (order[i])
-      send(order[i], guest, random_range(delay_min, delay_max));
+      send(order[i], guest, i < delays.size() ? delays[i] : random_range(delay_min, delay_max));
+  endfunction
+
+  // ==========================================================================
+  // Messages tied to an offer
+  // ==========================================================================
+
+  // Messages queued at the edge that first sees a new offer, so they are
+  // taken one a cycle from the next edge on
+  message_t on_offer [$];
+  bit       valid_q = 0;
+
+  function automatic void send_on_offer(int code, bit [7:0] guest);
+    message_t message;
+    message.code  = code;
+    message.guest = guest;
+    message.due   = 0;
+    on_offer.push_back(message);
+  endfunction
+
+  // Edges as the bench counts them, one behind now. A message due at edge
+  // n is taken at edge n when nothing is queued before it, and ready_from
+  // = n lets a held request transfer at edge n.
+  function automatic void send_at(int code, bit [7:0] guest, longint taken_at);
+    message_t message;
+    message.code  = code;
+    message.guest = guest;
+    message.due   = taken_at;
+    messages.push_back(message);
   endfunction
 
   initial begin
@@ -95,12 +130,19 @@ module lmse_qctl_iommu
   // ==========================================================================
 
   always @(posedge clk) begin
+    message_t offered;
     now++;
 
     // The request outputs are judged only out of reset, since they hold
     // their power-on values until the block's reset has acted
     if (rst_n && wait_q && (!req_valid || req_op != op_q || req_guest != guest_q))
       fail("qctl request changed or dropped before qctl_req_ready");
+
+    if (rst_n && req_valid && !valid_q)
+      while (on_offer.size() != 0) begin
+        offered = on_offer.pop_front();
+        send(offered.code, offered.guest, 0);
+      end
 
     if (rst_n && req_valid && req_ready) begin
       request_t request;
@@ -118,6 +160,7 @@ module lmse_qctl_iommu
     wait_q  = rst_n && req_valid && !req_ready;
     op_q    = req_op;
     guest_q = req_guest;
+    valid_q = rst_n && req_valid;
 
     if (rsp_valid && rsp_ready)
       void'(messages.pop_front());
@@ -134,7 +177,8 @@ module lmse_qctl_iommu
       end
     end
 
-    req_ready <= chance(ready_pct);
+    // drawn every cycle, so holding ready does not shift the random stream
+    req_ready <= chance(ready_pct) && !hold_ready && now >= ready_from;
   end
 
 endmodule

@@ -6,6 +6,13 @@
 Functional ECO 1: refused register writes
 =========================================
 
+These files are the record of functional ECO 1. Its stages, checks and
+sign-off configuration (``dambulla_lmse_eco1.toml``) run at commit 2465bb1,
+on release 1.0's layout. Release 1.2 carries the same change in ``rtl/``
+and ``tb/`` and is laid out by a run of its own, so neither ``make`` nor CI
+runs anything in this folder. The views of the ECO's build, which were
+``views/eco1`` at that commit, are kept in ``views/`` here.
+
 ECO 1 makes the block refuse, with status BUSY, a ``REG_WRITE`` of
 ``RESTORE_BASE`` or ``RESTORE_LINES`` in the restore window and of
 ``LOG_BASE`` or ``LOG_SIZE`` in the log window (interface specification,
