@@ -26,10 +26,15 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM macros have a typical view only
+# The SRAM macros have a typical view only: their arcs are derated by 10%
+# each way, and their 50 ps setup and hold checks are timed as 55 ps
+# (block specification, section 7). A check derate scales the check
+# itself, the late one setup and the early one hold, so both are 1.10.
 set macro_cells [get_lib_cells {*/fakeram7_256x32 */fakeram_256x128 */fakeregfile_64x64 */fakeregfile_128x64}]
 set_timing_derate -early 0.90 -cell_delay $macro_cells
 set_timing_derate -late  1.10 -cell_delay $macro_cells
+set_timing_derate -early 1.10 -cell_check $macro_cells
+set_timing_derate -late  1.10 -cell_check $macro_cells
 
 # ----------------------------------------------------------------------------
 # Port groups
@@ -52,10 +57,10 @@ set_load 8 $east_out
 # ----------------------------------------------------------------------------
 
 # The port delays count from the clock at this register, the one nearest
-# the mean clock arrival of the registers (231.2 ps at SS and 147.7 ps at FF).
-# Its clock arrives at 214.7 to 247.8 ps at SS
-# and at 137.4 to 158.0 ps at FF, early and late.
-set outside [list -clock clk -reference_pin [get_pins {u_dirty_filter.w_way[0]$_DFF_P_/CLK}]]
+# the mean clock arrival of the registers (230.5 ps at SS and 147.4 ps at FF).
+# Its clock arrives at 215.0 to 246.0 ps at SS
+# and at 137.6 to 157.1 ps at FF, early and late.
+set outside [list -clock clk -reference_pin [get_pins {log_enable[193]$_SDFFE_PP0P_/CLK}]]
 
 # west: lookup port and dirty events
 set_input_delay  {*}$outside -min 0   $west_in
