@@ -37,6 +37,7 @@ CTS_INPUTS       := $(BUILD_DIR)/place.odb $(BLOCK)/clock.tcl $(SETUP) $(LIB)/ti
 GRT_INPUTS       := $(BUILD_DIR)/cts.odb $(BLOCK)/global_route.tcl $(SETUP) $(LIB)/timing.tcl $(SDC)
 ROUTE_INPUTS     := $(BUILD_DIR)/global_route.odb $(BLOCK)/detail_route.tcl $(SETUP)
 ECO_INPUTS       := $(BUILD_DIR)/route.odb $(BLOCK)/eco.tcl $(BLOCK)/eco_route.tcl $(BLOCK)/eco_splice.tcl \
+                    $(BLOCK)/eco_widen.tcl \
                     $(SETUP) $(LIB)/timing.tcl $(LIB)/eco.tcl $(SDC)
 FINAL_INPUTS     := $(BUILD_DIR)/$(FINAL_FROM).odb $(BLOCK)/final.tcl $(SETUP)
 GDS_INPUTS       := $(BUILD_DIR)/final.odb flow/gds.sh
@@ -132,11 +133,25 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.stamp
 	$(call run,$(OPENROAD) $(BLOCK)/detail_route.tcl,route,^(route|FAIL))
 
 # Repair, then routing of the changed nets alone in a session read from
-# DEF, then their wires are put into the repaired database
+# DEF, then their wires are put into the repaired database. When the
+# splice's check finds markers between the changed nets and held ones,
+# those held nets are freed and routed with the change in the next round,
+# three rounds at most.
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.stamp
 	$(call run,$(OPENROAD) $(BLOCK)/eco.tcl,eco,^(eco|FAIL))
-	$(call run,$(OPENROAD) $(BLOCK)/eco_route.tcl,eco_route,^(eco|FAIL))
-	$(call run,$(OPENROAD) $(BLOCK)/eco_splice.tcl,eco_splice,^(eco|FAIL))
+	@for round in 1 2 3; do \
+	  $(OPENROAD) $(BLOCK)/eco_route.tcl > $(LOGS)/eco_route.log 2>&1 || { tail -20 $(LOGS)/eco_route.log; exit 1; }; \
+	  grep -E "^(eco|FAIL)" $(LOGS)/eco_route.log; \
+	  if $(OPENROAD) $(BLOCK)/eco_splice.tcl > $(LOGS)/eco_splice.log 2>&1; then \
+	    grep -E "^(eco|FAIL)" $(LOGS)/eco_splice.log; exit 0; \
+	  fi; \
+	  grep -E "^(eco|FAIL)" $(LOGS)/eco_splice.log; \
+	  grep -qE "^FAIL: [0-9]+ markers on the ECO's nets" $(LOGS)/eco_splice.log || { tail -20 $(LOGS)/eco_splice.log; exit 1; }; \
+	  test $$round -lt 3 || { echo "FAIL: markers on the ECO's nets after three routing rounds"; exit 1; }; \
+	  cp $(LOGS)/eco_route.log $(LOGS)/eco_route_$$round.log; cp $(LOGS)/eco_splice.log $(LOGS)/eco_splice_$$round.log; \
+	  $(OPENROAD) $(BLOCK)/eco_widen.tcl > $(LOGS)/eco_widen_$$round.log 2>&1 || { tail -20 $(LOGS)/eco_widen_$$round.log; exit 1; }; \
+	  grep -E "^(eco|FAIL)" $(LOGS)/eco_widen_$$round.log; \
+	done
 
 # A net of the ECO lost, garbled or shorted to a held wire in its routing, a
 # held net moved in the copy of the routed database, and a held net listed
