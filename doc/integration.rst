@@ -17,11 +17,13 @@ Dambulla-LMSE interface specification.
 
 Limits and rules below come from the constraints, the sign-off limits and
 the flow settings of the block, and each table names its source. Figures
-measured on a layout are those of run r13, the closing run, and they stand
-in section 9 alone so that a later run can replace them there. The block
-is signed off by the closing run r13 (section 10). Every figure that rests on the SRAM
-macros' timing views is an estimate, because those views are typical only
-(section 7).
+measured on a layout are those of run r17 of release 1.2, and they stand
+in section 9 so that a later run can replace them there. Facts of the
+outline, pins and macro places that name run r13 of release 1.0 hold for
+release 1.2 too, since both are built from the same floorplan script.
+Release 1.2 is not signed off yet (section 10). Every figure that rests on
+the SRAM macros' timing views is an estimate, because those views are
+typical only (section 7).
 
 1. Outline and abutment
 =======================
@@ -244,7 +246,7 @@ insertion of the translation pipeline's tree, so the chip can always
 balance the block by taking ``clk`` from an earlier point of its own tree.
 The figure to match is the mean arrival at the port registers at SS. The
 clock report of the hand-off views (section 8) holds the clock figures of
-the delivered build, and those of run r13 are in sections 9.1 and 9.2.
+the delivered build, and those of run r17 are in sections 9.1 and 9.2.
 
 4. Resets
 =========
@@ -303,19 +305,19 @@ eight vertical strips of equal count, chain 0 the westmost, and each strip
 is walked from the north edge down in rows of alternating direction
 (``flow/lib/scan.tcl``). The chain ports stand on the north edge above
 their own strips. The chains are listed below, with the length and
-polarity of run r13 from the project's scan shift check.
+polarity of run r17 from the project's scan shift check.
 
 ===== ===================== ====================== ============ ============
-Chain Scan input            Scan output            Flops (r13)  Polarity
-                                                                (r13)
+Chain Scan input            Scan output            Flops (r17)  Polarity
+                                                                (r17)
 ===== ===================== ====================== ============ ============
-0     ``dft_scan_in[0]``    ``dft_scan_out[0]``    1,233        Inverting
+0     ``dft_scan_in[0]``    ``dft_scan_out[0]``    1,234        True
 1     ``dft_scan_in[1]``    ``dft_scan_out[1]``    1,234        True
-2     ``dft_scan_in[2]``    ``dft_scan_out[2]``    1,233        Inverting
+2     ``dft_scan_in[2]``    ``dft_scan_out[2]``    1,234        True
 3     ``dft_scan_in[3]``    ``dft_scan_out[3]``    1,234        True
-4     ``dft_scan_in[4]``    ``dft_scan_out[4]``    1,233        Inverting
+4     ``dft_scan_in[4]``    ``dft_scan_out[4]``    1,234        True
 5     ``dft_scan_in[5]``    ``dft_scan_out[5]``    1,234        True
-6     ``dft_scan_in[6]``    ``dft_scan_out[6]``    1,233        Inverting
+6     ``dft_scan_in[6]``    ``dft_scan_out[6]``    1,234        True
 7     ``dft_scan_in[7]``    ``dft_scan_out[7]``    1,234        True
 ===== ===================== ====================== ============ ============
 
@@ -385,8 +387,9 @@ of the rail under each pad, 60 points on ``VDD`` and 75 on ``VSS`` (five
 by ``make power-sources`` into ``signoff/dambulla_lmse.power.toml``, and
 ``make signoff`` fails when the committed file differs from the grid. The
 limit is a static drop of 3% on each rail
-(``signoff/dambulla_lmse.limits.toml``), and the drop of run r13 is in
-section 9.3. The drop rests on the macros' estimated power (section 7). A
+(``signoff/dambulla_lmse.limits.toml``), 19 mV at the SS corner's 0.63 V,
+and the sign-off command analyses it with the currents at SS. The drop of
+run r17 is in section 9.3. The drop rests on the macros' estimated power (section 7). A
 bump array placed differently at the chip level changes the drop, and the
 block must then be analysed again with the bump positions of the chip.
 
@@ -462,18 +465,19 @@ count from a named port register through ``-reference_pin``, so that one
 file holds at both corners. The views of run r13 were read back in a
 small top level that instantiates the block by its Liberty views, and
 their 1,852 port checks agreed with the block's own timing within 5 ps at
-SS and at FF (``make check-views``). The stand-alone SDC of the func mode,
+SS and at FF (``make check-views``). That check has not been run on the
+views of run r17. The stand-alone SDC of the func mode,
 read with the netlist and SPEF, agreed within 2 ps. The method is that of
 run record "Views r05", section 4.
 
-9. Figures of run r13
+9. Figures of run r17
 =====================
 
-The figures below are those of the closing run r13 (commit 38572d3). They
-are taken from the whole sign-off run on its final database, or from the
-project's own checks on the same database. Timing is on parasitics
-extracted from the routed wires, at SS with 5% OCV and the 10% macro
-derate unless a corner is named.
+The figures below are those of run r17 (commit b808e2b), the layout of
+release 1.2. They are taken from the whole sign-off run on its final
+database, or from the project's own checks on the same database. Timing
+is on parasitics extracted from the routed wires, at SS with 5% OCV, the
+10% macro derate and the 55 ps macro checks unless a corner is named.
 
 9.1 Timing and clock
 --------------------
@@ -482,27 +486,27 @@ The timing and clock figures are listed below. "Sign-off" is the sign-off
 command, "own" is ``checks/clock_tree.tcl``.
 
 ========================================== ============ ============================ ========
-Figure                                     Limit        Run r13                      Source
+Figure                                     Limit        Run r17                      Source
 ========================================== ============ ============================ ========
-Setup WNS, func                            0 ps         +11.0 ps                     Sign-off
-Setup WNS, shift                           0 ps         +9,102 ps                    Sign-off
-Hold WNS at SS                             0 ps         +19.7 ps                     Sign-off
-Hold WNS at TT                             0 ps         +14.6 ps                     Sign-off
-Hold WNS at FF                             0 ps         +4.6 ps                      Sign-off
-Mean clock arrival at the port registers   None         231.2 ps at SS, 176.5 ps at  Sign-off
-                                                        TT, 147.7 ps at FF
-Port registers from the mean arrival       45.5 ps      37.6 ps at SS, 35.8 ps at    Sign-off
-                                                        TT, 35.5 ps at FF, 0 of 953
-                                                        registers over
-Insertion at flops (min, mean, max)        350 ps       223.1, 247.9, 289.0 ps       Own
-Insertion at clock gates (min, mean, max)               184.3, 212.1, 233.6 ps       Own
-Insertion at macro clock pins (min, mean,  350 ps       228.3, 246.1, 275.1 ps       Own
+Setup WNS, func                            0 ps         +8.2 ps                      Sign-off
+Setup WNS, shift                           0 ps         +9,099 ps                    Sign-off
+Hold WNS at SS                             0 ps         +24.3 ps                     Sign-off
+Hold WNS at TT                             0 ps         +18.6 ps                     Sign-off
+Hold WNS at FF                             0 ps         +6.7 ps                      Sign-off
+Mean clock arrival at the port registers   None         230.5 ps at SS, 176.1 ps at  Sign-off
+                                                        TT, 147.4 ps at FF
+Port registers from the mean arrival       45.5 ps      49.1 ps at SS, missed (7 of  Sign-off
+                                                        955 registers over), 44.5 ps
+                                                        at TT, 42.5 ps at FF
+Insertion at flops (min, mean, max)        350 ps       222.1, 247.2, 302.6 ps       Own
+Insertion at clock gates (min, mean, max)               194.3, 213.5, 242.6 ps       Own
+Insertion at macro clock pins (min, mean,  350 ps       222.0, 242.2, 254.7 ps       Own
 max)
-Skew over flops, latches and macro pins    80 ps        65.9 ps                      Own
-Clock pin slew at TT                       60 ps        42.0 ps                      Sign-off
-Slew at SS                                 320 ps       286.1 ps, 0 pins over        Sign-off
-Clock tree                                              387 buffers and inverters,   Own
-                                                        485 clock gates
+Skew over flops, latches and macro pins    80 ps        80.6 ps, missed              Own
+Clock pin slew at TT                       60 ps        47.8 ps                      Sign-off
+Slew at SS                                 320 ps       275.6 ps, 0 pins over        Sign-off
+Clock tree                                              420 buffers and inverters,   Own
+                                                        491 clock gates
 ========================================== ============ ============================ ========
 
 The hold figures are the same in the shift mode.
@@ -512,33 +516,33 @@ The hold figures are the same in the shift mode.
 
 The insertion at each macro clock pin is listed below, at SS for the late
 rising edge with 5% OCV. It comes from the own clock check,
-``checks/clock_tree.tcl``, on the final database of run r13. The register
+``checks/clock_tree.tcl``, on the final database of run r17. The register
 files have separate read and write clocks.
 
 ===================== ======================== =============== ==========
 Instance              Macro                    ``clk`` or      ``wclk``
                                                ``rclk`` (ps)   (ps)
 ===================== ======================== =============== ==========
-``u_dev_bank[0]``     ``fakeram7_256x32``      275.1
-``u_dev_bank[1]``     ``fakeram7_256x32``      240.0
-``u_dev_bank[2]``     ``fakeram7_256x32``      229.2
-``u_dev_bank[3]``     ``fakeram7_256x32``      232.2
-``u_dev_bank[4]``     ``fakeram7_256x32``      274.8
-``u_dev_bank[5]``     ``fakeram7_256x32``      240.1
-``u_dev_bank[6]``     ``fakeram7_256x32``      228.3
-``u_dev_bank[7]``     ``fakeram7_256x32``      231.5
-``u_dom_bank[0]``     ``fakeram7_256x32``      258.8
-``u_dom_bank[1]``     ``fakeram7_256x32``      253.6
-``u_qctx[0]``         ``fakeram_256x128``      270.7
-``u_qctx[1]``         ``fakeram_256x128``      268.3
-``u_stage[0]``        ``fakeregfile_64x64``    262.1           262.1
-``u_stage[1]``        ``fakeregfile_64x64``    234.3           235.3
-``u_stage[2]``        ``fakeregfile_64x64``    259.6           259.6
-``u_stage[3]``        ``fakeregfile_64x64``    234.9           235.8
-``u_filter_way[0]``   ``fakeregfile_128x64``   239.7           238.7
-``u_filter_way[1]``   ``fakeregfile_128x64``   238.3           238.2
-``u_filter_way[2]``   ``fakeregfile_128x64``   237.4           236.4
-``u_filter_way[3]``   ``fakeregfile_128x64``   237.7           237.1
+``u_dev_bank[0]``     ``fakeram7_256x32``      254.7
+``u_dev_bank[1]``     ``fakeram7_256x32``      250.1
+``u_dev_bank[2]``     ``fakeram7_256x32``      246.6
+``u_dev_bank[3]``     ``fakeram7_256x32``      222.4
+``u_dev_bank[4]``     ``fakeram7_256x32``      253.9
+``u_dev_bank[5]``     ``fakeram7_256x32``      250.1
+``u_dev_bank[6]``     ``fakeram7_256x32``      245.7
+``u_dev_bank[7]``     ``fakeram7_256x32``      222.0
+``u_dom_bank[0]``     ``fakeram7_256x32``      235.2
+``u_dom_bank[1]``     ``fakeram7_256x32``      239.8
+``u_qctx[0]``         ``fakeram_256x128``      249.2
+``u_qctx[1]``         ``fakeram_256x128``      246.7
+``u_stage[0]``        ``fakeregfile_64x64``    234.8           234.8
+``u_stage[1]``        ``fakeregfile_64x64``    231.2           232.1
+``u_stage[2]``        ``fakeregfile_64x64``    238.2           237.3
+``u_stage[3]``        ``fakeregfile_64x64``    233.7           233.6
+``u_filter_way[0]``   ``fakeregfile_128x64``   251.2           250.2
+``u_filter_way[1]``   ``fakeregfile_128x64``   250.0           249.9
+``u_filter_way[2]``   ``fakeregfile_128x64``   248.6           247.6
+``u_filter_way[3]``   ``fakeregfile_128x64``   246.7           246.1
 ===================== ======================== =============== ==========
 
 9.3 Supplies, layout and size
@@ -548,11 +552,11 @@ The supply, layout and size figures are listed below. "Own" is
 ``checks/cell_share.tcl``.
 
 =============================== ================== ============================= ========
-Figure                          Limit              Run r13                       Source
+Figure                          Limit              Run r17                       Source
 =============================== ================== ============================= ========
-Static IR drop, ``VDD``         3%                 2.36% (16.5 mV)               Sign-off
-Static IR drop, ``VSS``         3%                 2.66% (18.6 mV)               Sign-off
-Power at the workload, TT       None               146.5 mW, of which the        Sign-off
+Static IR drop, ``VDD``, SS     3% (19 mV)         2.14% (13.5 mV) of 0.63 V     Sign-off
+Static IR drop, ``VSS``, SS     3% (19 mV)         2.47% (15.5 mV) of 0.63 V     Sign-off
+Power at the workload, SS       None               145.0 mW, of which the        Sign-off
                                                    macros 134.4 mW from their
                                                    Liberty
 Routing markers                 0                  0                             Sign-off
@@ -561,36 +565,32 @@ DRC deck                        Clean              Clean on 68 of the die's 336 
                                                    boxes
 LVS                             Clean              Clean, metal traced to the    Sign-off
                                                    cells' pins
-Cells after synthesis                              52,199                        Sign-off
-Standard cells after layout                        59,121, taps, fill and        Own
+Cells after synthesis                              52,629                        Sign-off
+Standard cells after layout                        58,741, taps, fill and        Own
                                                    decaps aside
-Flops                                              9,868                         Sign-off
-Cell area                                          8,627.4 um2                   Own
-Utilization, cells and macros   53% planned        55.1%                         Own
+Flops                                              9,872                         Sign-off
+Cell area                                          8,613.2 um2                   Own
+Utilization, cells and macros   53% planned        55.0%                         Own
 over the core
-Hold cells                      Under 10% of the   2.55% (3,023 cells)           Own
+Hold cells                      Under 10% of the   2.34% (2,763 cells)           Own
                                 cell area
-SLVT cells                      25% of the cells   3.09%                         Own
+SLVT cells                      25% of the cells   1.90%                         Own
 =============================== ================== ============================= ========
 
 10. Sign-off and open items
 ===========================
 
-Release 1.1 adds functional ECO 1 to release 1.0's layout: a
-``REG_WRITE`` of ``RESTORE_BASE``, ``RESTORE_LINES``, ``LOG_BASE`` or
-``LOG_SIZE`` during its operation is answered BUSY and changes nothing
-(interface specification, section 7.3). The ECO adds 80 gates on free
-sites inside the core and moves no cell, pin or clock buffer. Its sign-off
-configuration compares the LEF and pin order built from its final database
-with release 1.0's, so the abutment is the same for both releases; its
-timing models, constraints and clock report are its own, in
-``views/eco1``. Section 9's figures are release 1.0's.
+Release 1.0 (run r13, commit 38572d3) is the signed-off release. Release
+1.2, the layout of section 9, carries functional ECO 1's refused register
+writes (interface specification, section 7.3) and the quiesce, scan count,
+macro check and drop mends of the overview, section 1 Status. Its LEF
+differs from release 1.0's only in the M9 supply pins, now 2.0 um wide,
+and its pin order is the same.
 
-The block is signed off. The closing run r13 rebuilt it from a clean
-checkout with an empty build folder, and the sign-off command ended
-``SIGNOFF PASS`` with 28 groups passed, while the project's own scan,
-reset, clock and cell checks passed on the same final database. The
-items below remain open.
+Release 1.2 is not signed off. The whole sign-off run of r17 passed 28
+groups and failed the port skew at SS (49.1 ps against 45.45 ps), and the
+own clock check failed on a skew of 80.6 ps against 80 ps. Both stand in
+``signoff/pending``. The items below remain open as well.
 
 - The restore engine is about 7,800 cells above the plan's estimate
   (Dambulla-LMSE overview, section 1 Status). The outline of section 1

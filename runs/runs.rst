@@ -7,7 +7,7 @@ Dambulla-LMSE runs
 =====================
 
 Each run below was made with ``make`` from the commit it names, r01 to r03
-with 8 threads, r04 with 14 (its clock stage with 2) and r05 to r15 with
+with 8 threads, r04 with 14 (its clock stage with 2) and r05 to r19 with
 12.
 Timing is at SS
 in the func mode with 5% OCV, 10% derate on the SRAM macros and 27 ps of
@@ -30,7 +30,16 @@ the stage's own runs (record ``r14_eco1.rst``). r15, a release run of
 both releases, built release 1.0 and ECO 1 but neither sign-off ran (the
 ECO's build raced release 1.0's sign-off over stage stamps, and the
 command refuses to record in a release run); its figures are the ECO's
-splice extraction, hold at FF (record ``r15_release_1_1.rst``).
+splice extraction, hold at FF (record ``r15_release_1_1.rst``). r16 to
+r19 are runs of the RTL of release 1.2, timed with the 55 ps macro checks
+(record ``r16_release_1_2.rst``). r16's figures come from the sign-off
+command's slack and drop groups, and it failed the drop at SS. r17's come
+from its whole sign-off run, which failed the port skew of the clocks
+group. r18 remade r17's folder from global routing on with the far clock
+buffers moved, and its figures are those of the ECO stage's splice
+extraction with a 5 ps setup margin; with 15 ps its ECO routing kept 4
+markers in its second round. r19, a release run of 45012b1, was stopped in
+detailed routing.
 
 ===== ======== ============ ========= ========== ====== ======== ===== ==========
 Run   Commit   Stage        WNS (ps)  TNS (ns)   Hold   Overflow DRC   Cell area
@@ -63,6 +72,18 @@ r14   70eb4cb  detailed
 r15   fb464f8  ECO 1        +10.9     0          +0.9   0        0     8,637 um2
                routing,
                failed
+r16   b522a38  sign-off     +9.8      0          +6.3   0        0     8,613 um2
+               groups,
+               drop failed
+r17   b808e2b  sign-off,    +8.2      0          +6.7   0        0     8,613 um2
+               clocks
+               failed
+r18   45012b1  ECO          -4.9      -0.019     +5.5   0        4
+               routing,
+               failed
+r19   45012b1  detailed
+               routing,
+               stopped
 ===== ======== ============ ========= ========== ====== ======== ===== ==========
 
 1. Records
@@ -92,5 +113,8 @@ r15   fb464f8  ECO 1        +10.9     0          +0.9   0        0     8,637 um2
   reference netlist, routing rounds and the stopped release run r14
 - ``r15_release_1_1.rst``: ECO 1's third netlist, which meets timing, its
   layout and views, and the release run r15 of releases 1.0 and 1.1
+- ``r16_release_1_2.rst``: the RTL of release 1.2, the drop at SS and the
+  wider M8 and M9 straps (r16, r17), the far clock buffers (r17, r18) and
+  the stopped release run r19
 - ``views_r05.rst``: hand-off views built from r05's final database and
   read back in a top level

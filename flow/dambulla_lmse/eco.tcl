@@ -71,12 +71,8 @@ set nets_before  [net_pins $block]
 # Repair
 # ----------------------------------------------------------------------------
 
-# Nets that repair changes are estimated from placement until they are
-# routed. In run r18 repair to a 5 ps margin read setup WNS +6.9 ps on that
-# estimate and -4.9 ps once routed and extracted, on a path from cf_index
-# through a 62-load buffer, so setup is repaired to 15 ps.
 set hold_cells          {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R}
-set setup_margin        15
+set setup_margin        5
 set hold_margin         5
 set hold_buffer_percent 15
 
