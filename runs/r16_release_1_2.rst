@@ -11,8 +11,8 @@ functional ECO 1's write guard and the mends below. Run r16 built commit
 b522a38 and failed the static drop at SS. Run r17 built commit b808e2b,
 with wider M8 and M9 straps, and failed only the port skew of its clock
 tree and the own skew check. Run r18 tried a move of the far clock
-buffers, and the release run r19 was stopped. Release 1.2 is not signed
-off.
+buffers, the release run r19 was stopped, and run r20 tried a milder
+move. Release 1.2 is not signed off.
 
 1. Change
 =========
@@ -265,14 +265,57 @@ of 45012b1 with an empty build folder. It was stopped by hand in detailed
 routing once r18 had shown that commit's ECO stage failing. No release run
 of release 1.2 has been made.
 
-8. Not done
+8. Run r20
+==========
+
+Run r20 remade r17's folder from global routing on with a variant of the
+move that is not committed: only the register tree's buffers
+(``clkbuf_*_clk_regs``) more than 25 um outside their loads' box move, and
+to the point of that box nearest to them rather than its centre, with
+their dummy loads. In ``flow/dambulla_lmse/global_route.tcl`` of commit
+45012b1 that is the name pattern ``clkbuf_*_clk_regs`` and a target of
+``min(max(x, x_low), x_high)`` and likewise in y; the ECO stage was that
+of r17 (5 ps setup margin) with the routing rounds. Its lines::
+
+  global_route: clock buffer clkbuf_4_8_0_clk_regs moved from 97.9, 143.5
+    to 58.8, 143.5, 39.1 um outside its loads
+  global_route: clock buffer clkbuf_4_9_0_clk_regs moved from 97.9, 144.6
+    to 55.2, 133.4, 53.9 um outside its loads
+  global_route: setup WNS 20.1 ps, TNS 0.0 ps
+  eco_before: setup WNS -0.9 ps, TNS -0.9 ps
+  eco: 1 markers between the ECO's nets and other shapes in 22 windows
+  (rounds 1 and 2; round 3 clean)
+  eco: setup WNS -5.8 ps, TNS -5.8 ps
+  eco: hold WNS 18.4 ps at SS, 5.2 ps at FF
+
+The sign-off command's clocks and slack groups and the own clock check
+on its final database gave::
+
+  PASS  clocks       10 of 10 items passed
+        port_skew/func/SS/clk: 0.038424 ns (at most 0.04545),
+          lk_index[9]$_DFF_P_/CLK at 0.2696, mean 0.2312
+  FAIL  slack        35 of 36 items passed
+        fail setup/func/SS: -0.005829 ns, cf_index[1]$_SDFFE_PP0P_/QN to
+          u_cfg.rsp_spare_data[31]$_SDFF_PN0_/D; 1 of 21490 endpoints miss
+  CHECK clock: skew 69.0 ps over flops, latches and macro pins (limit 80 ps)
+  CHECK clock: insertion 194.0 to 291.2 ps (limit 350 ps)
+
+Both clock misses of r17 are gone, and one setup endpoint misses by
+5.8 ps on the same path family as in r18: ``cf_index`` drives the
+configuration read mux through a 62-load buffer tree, is launched on the
+register tree's moved branch and captured on an early gated branch. The
+other groups were not run on r20.
+
+9. Not done
 ===========
 
 - Release 1.2 is not signed off. The port skew at SS (49.1 ps against
   45.45 ps) and the own skew check (80.6 ps against 80 ps) of r17 stand in
-  ``signoff/pending``. The next attempt is a placement of each far tree
-  buffer between its driver and its loads, so that no branch gains input
-  wire, timed on the routed estimate before detailed routing.
+  ``signoff/pending``. The next attempt is r20's move, committed, with the
+  ``cf_index`` path mended: its register fans out to 62 loads through
+  three buffers, so a copy of the register for the configuration read mux,
+  or a larger setup margin for that path in the global-routing repair, is
+  the first thing to try.
 - ``make check-views`` was not run on r17's views.
 - The Murphi model of the queue-control link was not changed: it models a
   request and its transfer as one step, so it does not cover messages taken

@@ -7,7 +7,7 @@ Dambulla-LMSE runs
 =====================
 
 Each run below was made with ``make`` from the commit it names, r01 to r03
-with 8 threads, r04 with 14 (its clock stage with 2) and r05 to r19 with
+with 8 threads, r04 with 14 (its clock stage with 2) and r05 to r20 with
 12.
 Timing is at SS
 in the func mode with 5% OCV, 10% derate on the SRAM macros and 27 ps of
@@ -39,7 +39,9 @@ group. r18 remade r17's folder from global routing on with the far clock
 buffers moved, and its figures are those of the ECO stage's splice
 extraction with a 5 ps setup margin; with 15 ps its ECO routing kept 4
 markers in its second round. r19, a release run of 45012b1, was stopped in
-detailed routing.
+detailed routing. r20 remade r17's folder from global routing on with an
+uncommitted variant of the move, described in its record, and passed the
+clocks group while one setup endpoint missed.
 
 ===== ======== ============ ========= ========== ====== ======== ===== ==========
 Run   Commit   Stage        WNS (ps)  TNS (ns)   Hold   Overflow DRC   Cell area
@@ -84,6 +86,9 @@ r18   45012b1  ECO          -4.9      -0.019     +5.5   0        4
 r19   45012b1  detailed
                routing,
                stopped
+r20   b808e2b  clocks and   -5.8      -0.006     +5.2   0        0
+      variant  slack
+               groups
 ===== ======== ============ ========= ========== ====== ======== ===== ==========
 
 1. Records
@@ -114,7 +119,7 @@ r19   45012b1  detailed
 - ``r15_release_1_1.rst``: ECO 1's third netlist, which meets timing, its
   layout and views, and the release run r15 of releases 1.0 and 1.1
 - ``r16_release_1_2.rst``: the RTL of release 1.2, the drop at SS and the
-  wider M8 and M9 straps (r16, r17), the far clock buffers (r17, r18) and
-  the stopped release run r19
+  wider M8 and M9 straps (r16, r17), the far clock buffers (r17, r18, r20)
+  and the stopped release run r19
 - ``views_r05.rst``: hand-off views built from r05's final database and
   read back in a top level
