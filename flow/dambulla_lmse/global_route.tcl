@@ -10,6 +10,87 @@ set_thread_count $num_threads
 open_clocked_stage cts
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Clock buffers far from their loads
+# ----------------------------------------------------------------------------
+
+# The tree builder leaves some level buffers at their tree's tap, up to
+# 54 um outside the box of the buffers they drive. In run r17 the register
+# tree's clkbuf_4_9_0 drove five leaf buffers 43 to 83 um west of it,
+# through 42 ps of wire and 145 ps of slew at SS: its flops were the
+# latest of the die (302.6 ps, skew 80.6 ps against 80) and its port
+# registers 49.1 ps from the mean (limit 45.45). Each such buffer of the
+# register tree moves, with the dummy loads of its net, to the nearest
+# point of its loads' box, before the tree is routed. Moved to the box's
+# centre in run r18, clkbuf_4_8_0 gained 60 um of input wire and its
+# branch came later, and the gated tree's buffers changed no extreme.
+set far_limit 25.0
+set moved_cells {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_*_clk_regs [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  set dummies {}
+  foreach pin [$net getITerms] {
+    set load [$pin getInst]
+    if {$load eq $inst} {
+      continue
+    }
+    if {[string match clkload* [$load getName]]} {
+      lappend dummies $load
+      continue
+    }
+    set box [$load getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  if {[llength $xs] == 0} {
+    continue
+  }
+  set x_low  [tcl::mathfunc::min {*}$xs]
+  set x_high [tcl::mathfunc::max {*}$xs]
+  set y_low  [tcl::mathfunc::min {*}$ys]
+  set y_high [tcl::mathfunc::max {*}$ys]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set outside [expr {(max(0, $x_low - $x, $x - $x_high) + max(0, $y_low - $y, $y - $y_high)) / 1000.0}]
+  if {$outside <= $far_limit} {
+    continue
+  }
+  set target_x [expr {min(max($x, $x_low), $x_high)}]
+  set target_y [expr {min(max($y, $y_low), $y_high)}]
+  foreach cell [list $inst {*}$dummies] {
+    $cell setLocation $target_x $target_y
+    lappend moved_cells $cell
+  }
+  puts [format "global_route: clock buffer %s moved from %.1f, %.1f to %.1f, %.1f, %.1f um outside its loads" \
+    [$inst getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$target_x / 1000.0}] \
+    [expr {$target_y / 1000.0}] $outside]
+}
+
+# Only the moved cells are legalised
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moved_cells} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "global_route: [llength $moved_cells] clock tree cells moved to their loads"
 
 # ----------------------------------------------------------------------------
 # Global routing
@@ -87,7 +168,7 @@ set_case_analysis 0 [get_ports dft_scan_en]
 # r07, and the trunk was routed again at 207 um against 176 um. Its flops
 # were clocked 30 to 35 ps later after extraction in runs r07 and r08.
 set tree_cells {}
-foreach net [[ord::get_db_block] getNets] {
+foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
