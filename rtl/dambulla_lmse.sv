@@ -150,6 +150,7 @@ module dambulla_lmse #(
   logic               cf_write;
   logic [1:0]         cf_table;
   logic [10:0]        cf_index;
+  logic [13:0]        cf_read_sel;
   logic [63:0]        cf_wdata;
   logic               cf_ack;
   logic [63:0]        cf_rdata;
@@ -318,6 +319,7 @@ module dambulla_lmse #(
     .cf_write            (cf_write),
     .cf_table            (cf_table),
     .cf_index            (cf_index),
+    .cf_read_sel         (cf_read_sel),
     .cf_wdata            (cf_wdata),
     .cf_ack              (cf_ack),
     .cf_rdata            (cf_rdata)
@@ -380,6 +382,7 @@ module dambulla_lmse #(
     .cf_write       (cf_write),
     .cf_table       (cf_table),
     .cf_index       (cf_index),
+    .cf_read_sel    (cf_read_sel),
     .cf_wdata       (cf_wdata),
     .cf_ack         (cf_ack),
     .cf_rdata       (cf_rdata)

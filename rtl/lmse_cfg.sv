@@ -64,6 +64,7 @@ module lmse_cfg #(
   output logic         cf_write,
   output logic [1:0]   cf_table,
   output logic [10:0]  cf_index,
+  output logic [13:0]  cf_read_sel,
   output logic [63:0]  cf_wdata,
   input  logic         cf_ack,
   input  logic [63:0]  cf_rdata
@@ -402,25 +403,43 @@ module lmse_cfg #(
   // Table access
   // --------------------------------------------------------------------------
 
-  logic [7:0] table_tag;
-  logic       table_done;
-  logic       wdata_clk;
+  logic [7:0]  table_tag;
+  logic        table_done;
+  logic        wdata_clk;
+  logic [13:0] read_select;
 
   assign table_done = cf_req & cf_ack;
 
+  // The read data's source, one-hot, loaded with cf_index: bits 0 to 7 are
+  // the device-ID banks, 8 and 9 the domain-ID banks, and 10 to 13 the
+  // context macros' 64-bit words (macro, then word). cf_index also drives
+  // every bank's address and request decode, so the read mux gets its own
+  // select register.
+  always_comb begin
+    read_select = '0;
+    if (table_select[1])
+      read_select[10 + 2 * table_index[9] + table_index[8]] = 1'b1;
+    else if (table_select[0])
+      read_select[8 + table_index[0]] = 1'b1;
+    else
+      read_select[table_index[2:0]] = 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      cf_req    <= 1'b0;
-      cf_write  <= 1'b0;
-      cf_table  <= '0;
-      cf_index  <= '0;
-      table_tag <= '0;
+      cf_req      <= 1'b0;
+      cf_write    <= 1'b0;
+      cf_table    <= '0;
+      cf_index    <= '0;
+      cf_read_sel <= 14'd1;
+      table_tag   <= '0;
     end else if (table_start) begin
-      cf_req    <= 1'b1;
-      cf_write  <= (opcode == OP_TABLE_WRITE);
-      cf_table  <= table_select;
-      cf_index  <= table_index;
-      table_tag <= tag;
+      cf_req      <= 1'b1;
+      cf_write    <= (opcode == OP_TABLE_WRITE);
+      cf_table    <= table_select;
+      cf_index    <= table_index;
+      cf_read_sel <= read_select;
+      table_tag   <= tag;
     end else if (cf_ack) begin
       cf_req    <= 1'b0;
     end

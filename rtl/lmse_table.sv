@@ -48,6 +48,7 @@ module lmse_table (
   input  logic              cf_write,
   input  logic [1:0]        cf_table,
   input  logic [10:0]       cf_index,
+  input  logic [13:0]       cf_read_sel,
   input  logic [63:0]       cf_wdata,
   output logic              cf_ack,
   output logic [63:0]       cf_rdata
@@ -383,14 +384,15 @@ module lmse_table (
     end
   end
 
-  logic [31:0]  cf_map_word;
-  logic [127:0] cf_ctx_row;
-
-  assign cf_map_word = ~cf_table[0] ? bank_rdata[cf_index[2:0]]
-                     : cf_index[0]  ? bank_rdata[9]
-                                    : bank_rdata[8];
-  assign cf_ctx_row  = ctx_rdata[ctx_half];
-  assign cf_rdata    = cf_table[1] ? (cf_index[8] ? cf_ctx_row[127:64] : cf_ctx_row[63:0])
-                                   : {32'd0, cf_map_word};
+  // An AND-OR of the sources under the one-hot select that the
+  // configuration unit loads with cf_index
+  always_comb begin
+    cf_rdata = '0;
+    for (int b = 0; b < 10; b++)
+      cf_rdata[31:0] |= bank_rdata[b] & {32{cf_read_sel[b]}};
+    for (int m = 0; m < 2; m++)
+      for (int w = 0; w < 2; w++)
+        cf_rdata |= ctx_rdata[m][64 * w +: 64] & {64{cf_read_sel[10 + 2 * m + w]}};
+  end
 
 endmodule
