@@ -17,19 +17,21 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 
 # The tree builder leaves some level buffers at their tree's tap, up to
-# 54 um outside the box of the buffers they drive. In run r17 the register
+# 73 um outside the box of the buffers they drive. In run r17 the register
 # tree's clkbuf_4_9_0 drove five leaf buffers 43 to 83 um west of it,
 # through 42 ps of wire and 145 ps of slew at SS: its flops were the
 # latest of the die (302.6 ps, skew 80.6 ps against 80) and its port
-# registers 49.1 ps from the mean (limit 45.45). Each such buffer of the
-# register tree moves, with the dummy loads of its net, to the nearest
+# registers 49.1 ps from the mean (limit 45.45). In run r21 the gated
+# tree's clkbuf_4_11_0, 39 um from its loads, took 107 ps to its leaf on
+# the routed estimate and clocked the die's latest flops. Each such buffer
+# of either tree moves, with the dummy loads of its net, to the nearest
 # point of its loads' box, before the tree is routed. Moved to the box's
-# centre in run r18, clkbuf_4_8_0 gained 60 um of input wire and its
-# branch came later, and the gated tree's buffers changed no extreme.
+# centre in run r18, clkbuf_4_8_0_clk_regs gained 60 um of input wire and
+# its branch came later.
 set far_limit 25.0
 set moved_cells {}
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_*_clk_regs [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+  if {![string match clkbuf_* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
     continue
   }
   set net [[$inst findITerm Y] getNet]
