@@ -184,9 +184,10 @@ puts "clock: [dict size $macros] macro branches on [llength $leaves] ungated lea
 # buffer, each tight in itself, spread over 60 to 70 ps at placement.
 # Buffers in front of the early groups and macro branches lift every group
 # to within the goal of the latest sink, which is never moved.
-# The goal leaves 20 ps of the 80 ps skew limit to routing.
+# The goal leaves 30 ps of the 80 ps skew limit to routing: with a goal of
+# 60 ps, runs r17 and r21 read 80.6 and 81.1 ps once routed and extracted.
 set_propagated_clock [all_clocks]
-set balance_goal  60
+set balance_goal  50
 set balance_cell  BUFx4_ASAP7_75t_SL
 clock_balance $block $macro_clock_pins $balance_goal $balance_cell 4
 

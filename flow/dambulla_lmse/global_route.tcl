@@ -139,9 +139,11 @@ report_corner_timing global_route_before_repair
 # HB1 and HB2 only, as in the clock stage. The margins cover the change
 # from the routed estimate to extraction: a run that ended this stage at
 # setup WNS +0.8 ps and hold WNS -17.7 ps read -13.6 ps and -4.8 ps at
-# sign-off
+# sign-off, and runs r20 and r21 ended it at +20.1 and +20.2 ps and read
+# -0.9 and -8.7 ps once routed and extracted, so setup is repaired to
+# 35 ps
 set hold_cells          {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R}
-set setup_margin        20
+set setup_margin        35
 set hold_margin         15
 set hold_buffer_percent 15
 
