@@ -331,7 +331,7 @@ views-commit: views
 
 # The whole run of the command, then the project's own scripts. A script's
 # miss is open when signoff/pending lists its key, as the command's are.
-OWN_CHECKS := check-scan check-reset check-clock check-cells check-scan-width4
+OWN_CHECKS := check-scan check-reset check-clock check-cells check-scan-width4 check-views
 RECORD     ?=
 PENDING    := signoff/pending
 
