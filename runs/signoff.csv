@@ -2,18 +2,18 @@ name,figure,value
 dambulla_lmse,bench_dirty_stall_cycles,0
 dambulla_lmse,bench_lookup_latency_cycles,4
 dambulla_lmse,bench_save_scan_cycles,256
-dambulla_lmse,cell_area_um2,8613.16
+dambulla_lmse,cell_area_um2,8641.25
 dambulla_lmse,core_area_um2,30893.7
 dambulla_lmse,die_area_um2,32444.6
 dambulla_lmse,excepted_endpoints,0
 dambulla_lmse,exceptions,2
-dambulla_lmse,hold_slack_ns,0.006695
+dambulla_lmse,hold_slack_ns,0.005485
 dambulla_lmse,period_ns,0.909
-dambulla_lmse,power_mw,144.953
-dambulla_lmse,setup_slack_ns,0.008166
-dambulla_lmse,synth_cells,52629
-dambulla_lmse,timed_endpoints,44000
-dambulla_lmse,wire_length_um,538796
+dambulla_lmse,power_mw,145.201
+dambulla_lmse,setup_slack_ns,0.018232
+dambulla_lmse,synth_cells,52182
+dambulla_lmse,timed_endpoints,44094
+dambulla_lmse,wire_length_um,546228
 dambulla_lmse_eco1,bench_dirty_stall_cycles,0
 dambulla_lmse_eco1,bench_lookup_latency_cycles,4
 dambulla_lmse_eco1,bench_save_scan_cycles,256

@@ -57,10 +57,10 @@ set_load 8 $east_out
 # ----------------------------------------------------------------------------
 
 # The port delays count from the clock at this register, the one nearest
-# the mean clock arrival of the registers (230.5 ps at SS and 147.4 ps at FF).
-# Its clock arrives at 215.0 to 246.0 ps at SS
-# and at 137.6 to 157.1 ps at FF, early and late.
-set outside [list -clock clk -reference_pin [get_pins {log_enable[193]$_SDFFE_PP0P_/CLK}]]
+# the mean clock arrival of the registers (237.0 ps at SS and 150.7 ps at FF).
+# Its clock arrives at 219.3 to 254.7 ps at SS
+# and at 139.9 to 161.7 ps at FF, early and late.
+set outside [list -clock clk -reference_pin [get_pins {u_dirty_log.g_line[1].data[154]$_DFF_P_/CLK}]]
 
 # west: lookup port and dirty events
 set_input_delay  {*}$outside -min 0   $west_in
