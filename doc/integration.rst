@@ -17,13 +17,13 @@ Dambulla-LMSE interface specification.
 
 Limits and rules below come from the constraints, the sign-off limits and
 the flow settings of the block, and each table names its source. Figures
-measured on a layout are those of run r17 of release 1.2, and they stand
+measured on a layout are those of run r23 of release 1.2, and they stand
 in section 9 so that a later run can replace them there. Facts of the
 outline, pins and macro places that name run r13 of release 1.0 hold for
 release 1.2 too, since both are built from the same floorplan script.
-Release 1.2 is not signed off yet (section 10). Every figure that rests on
-the SRAM macros' timing views is an estimate, because those views are
-typical only (section 7).
+The sign-off of release 1.2 is described in section 10. Every figure that
+rests on the SRAM macros' timing views is an estimate, because those views
+are typical only (section 7).
 
 1. Outline and abutment
 =======================
@@ -246,7 +246,7 @@ insertion of the translation pipeline's tree, so the chip can always
 balance the block by taking ``clk`` from an earlier point of its own tree.
 The figure to match is the mean arrival at the port registers at SS. The
 clock report of the hand-off views (section 8) holds the clock figures of
-the delivered build, and those of run r17 are in sections 9.1 and 9.2.
+the delivered build, and those of run r23 are in sections 9.1 and 9.2.
 
 4. Resets
 =========
@@ -305,20 +305,20 @@ eight vertical strips of equal count, chain 0 the westmost, and each strip
 is walked from the north edge down in rows of alternating direction
 (``flow/lib/scan.tcl``). The chain ports stand on the north edge above
 their own strips. The chains are listed below, with the length and
-polarity of run r17 from the project's scan shift check.
+polarity of run r23 from the project's scan shift check.
 
 ===== ===================== ====================== ============ ============
-Chain Scan input            Scan output            Flops (r17)  Polarity
-                                                                (r17)
+Chain Scan input            Scan output            Flops (r23)  Polarity
+                                                                (r23)
 ===== ===================== ====================== ============ ============
-0     ``dft_scan_in[0]``    ``dft_scan_out[0]``    1,234        True
-1     ``dft_scan_in[1]``    ``dft_scan_out[1]``    1,234        True
-2     ``dft_scan_in[2]``    ``dft_scan_out[2]``    1,234        True
-3     ``dft_scan_in[3]``    ``dft_scan_out[3]``    1,234        True
-4     ``dft_scan_in[4]``    ``dft_scan_out[4]``    1,234        True
-5     ``dft_scan_in[5]``    ``dft_scan_out[5]``    1,234        True
-6     ``dft_scan_in[6]``    ``dft_scan_out[6]``    1,234        True
-7     ``dft_scan_in[7]``    ``dft_scan_out[7]``    1,234        True
+0     ``dft_scan_in[0]``    ``dft_scan_out[0]``    1,235        Inverting
+1     ``dft_scan_in[1]``    ``dft_scan_out[1]``    1,236        True
+2     ``dft_scan_in[2]``    ``dft_scan_out[2]``    1,236        True
+3     ``dft_scan_in[3]``    ``dft_scan_out[3]``    1,236        True
+4     ``dft_scan_in[4]``    ``dft_scan_out[4]``    1,235        Inverting
+5     ``dft_scan_in[5]``    ``dft_scan_out[5]``    1,236        True
+6     ``dft_scan_in[6]``    ``dft_scan_out[6]``    1,236        True
+7     ``dft_scan_in[7]``    ``dft_scan_out[7]``    1,236        True
 ===== ===================== ====================== ============ ============
 
 The scan flop has only an inverting output, so every flop inverts the
@@ -389,9 +389,10 @@ by ``make power-sources`` into ``signoff/dambulla_lmse.power.toml``, and
 limit is a static drop of 3% on each rail
 (``signoff/dambulla_lmse.limits.toml``), 19 mV at the SS corner's 0.63 V,
 and the sign-off command analyses it with the currents at SS. The drop of
-run r17 is in section 9.3. The drop rests on the macros' estimated power (section 7). A
-bump array placed differently at the chip level changes the drop, and the
-block must then be analysed again with the bump positions of the chip.
+run r23 is in section 9.3. The drop rests on the macros' estimated power
+(section 7). A bump array placed differently at the chip level changes the
+drop, and the block must then be analysed again with the bump positions of
+the chip.
 
 7. SRAM macros
 ==============
@@ -462,18 +463,18 @@ delay and the block's clock-to-output delays differ between the two
 analyses. Both carry the block's own 5% derate (10% on the macros), so the
 chip must not derate the instance again. The port delays of the SDC files
 count from a named port register through ``-reference_pin``, so that one
-file holds at both corners. The views of run r13 were read back in a
+file holds at both corners. The views of run r23 were read back in a
 small top level that instantiates the block by its Liberty views, and
 their 1,852 port checks agreed with the block's own timing within 5 ps at
-SS and at FF (``make check-views``). That check has not been run on the
-views of run r17. The stand-alone SDC of the func mode,
-read with the netlist and SPEF, agreed within 2 ps. The method is that of
-run record "Views r05", section 4.
+SS and at FF (``make check-views``, one of the own scripts that
+``make signoff`` runs). The stand-alone SDC of the func mode, read with
+the netlist and SPEF, agreed within 2 ps at both corners. The method is
+that of run record "Views r05", section 4.
 
-9. Figures of run r17
+9. Figures of run r23
 =====================
 
-The figures below are those of run r17 (commit b808e2b), the layout of
+The figures below are those of run r23 (commit 57a2da3), the layout of
 release 1.2. They are taken from the whole sign-off run on its final
 database, or from the project's own checks on the same database. Timing
 is on parasitics extracted from the routed wires, at SS with 5% OCV, the
@@ -486,27 +487,27 @@ The timing and clock figures are listed below. "Sign-off" is the sign-off
 command, "own" is ``checks/clock_tree.tcl``.
 
 ========================================== ============ ============================ ========
-Figure                                     Limit        Run r17                      Source
+Figure                                     Limit        Run r23                      Source
 ========================================== ============ ============================ ========
-Setup WNS, func                            0 ps         +8.2 ps                      Sign-off
-Setup WNS, shift                           0 ps         +9,099 ps                    Sign-off
-Hold WNS at SS                             0 ps         +24.3 ps                     Sign-off
-Hold WNS at TT                             0 ps         +18.6 ps                     Sign-off
-Hold WNS at FF                             0 ps         +6.7 ps                      Sign-off
-Mean clock arrival at the port registers   None         230.5 ps at SS, 176.1 ps at  Sign-off
-                                                        TT, 147.4 ps at FF
-Port registers from the mean arrival       45.5 ps      49.1 ps at SS, missed (7 of  Sign-off
-                                                        955 registers over), 44.5 ps
-                                                        at TT, 42.5 ps at FF
-Insertion at flops (min, mean, max)        350 ps       222.1, 247.2, 302.6 ps       Own
-Insertion at clock gates (min, mean, max)               194.3, 213.5, 242.6 ps       Own
-Insertion at macro clock pins (min, mean,  350 ps       222.0, 242.2, 254.7 ps       Own
+Setup WNS, func                            0 ps         +18.2 ps                     Sign-off
+Setup WNS, shift                           0 ps         +9,109 ps                    Sign-off
+Hold WNS at SS                             0 ps         +18.2 ps                     Sign-off
+Hold WNS at TT                             0 ps         +14.2 ps                     Sign-off
+Hold WNS at FF                             0 ps         +5.5 ps                      Sign-off
+Mean clock arrival at the port registers   None         237.0 ps at SS, 180.4 ps at  Sign-off
+                                                        TT, 150.7 ps at FF
+Port registers from the mean arrival       45.5 ps      32.4 ps at SS (0 of 954      Sign-off
+                                                        registers over), 25.9 ps at
+                                                        TT, 24.2 ps at FF
+Insertion at flops (min, mean, max)        350 ps       217.8, 254.0, 291.2 ps       Own
+Insertion at clock gates (min, mean, max)               190.7, 221.8, 254.5 ps       Own
+Insertion at macro clock pins (min, mean,  350 ps       242.3, 256.9, 277.5 ps       Own
 max)
-Skew over flops, latches and macro pins    80 ps        80.6 ps, missed              Own
-Clock pin slew at TT                       60 ps        47.8 ps                      Sign-off
-Slew at SS                                 320 ps       275.6 ps, 0 pins over        Sign-off
-Clock tree                                              420 buffers and inverters,   Own
-                                                        491 clock gates
+Skew over flops, latches and macro pins    80 ps        73.4 ps                      Own
+Clock pin slew at TT                       60 ps        49.9 ps                      Sign-off
+Slew at SS                                 320 ps       283.2 ps, 0 pins over        Sign-off
+Clock tree                                              487 buffers and inverters,   Own
+                                                        510 clock gates
 ========================================== ============ ============================ ========
 
 The hold figures are the same in the shift mode.
@@ -516,33 +517,33 @@ The hold figures are the same in the shift mode.
 
 The insertion at each macro clock pin is listed below, at SS for the late
 rising edge with 5% OCV. It comes from the own clock check,
-``checks/clock_tree.tcl``, on the final database of run r17. The register
+``checks/clock_tree.tcl``, on the final database of run r23. The register
 files have separate read and write clocks.
 
 ===================== ======================== =============== ==========
 Instance              Macro                    ``clk`` or      ``wclk``
                                                ``rclk`` (ps)   (ps)
 ===================== ======================== =============== ==========
-``u_dev_bank[0]``     ``fakeram7_256x32``      254.7
-``u_dev_bank[1]``     ``fakeram7_256x32``      250.1
-``u_dev_bank[2]``     ``fakeram7_256x32``      246.6
-``u_dev_bank[3]``     ``fakeram7_256x32``      222.4
-``u_dev_bank[4]``     ``fakeram7_256x32``      253.9
-``u_dev_bank[5]``     ``fakeram7_256x32``      250.1
-``u_dev_bank[6]``     ``fakeram7_256x32``      245.7
-``u_dev_bank[7]``     ``fakeram7_256x32``      222.0
-``u_dom_bank[0]``     ``fakeram7_256x32``      235.2
-``u_dom_bank[1]``     ``fakeram7_256x32``      239.8
-``u_qctx[0]``         ``fakeram_256x128``      249.2
-``u_qctx[1]``         ``fakeram_256x128``      246.7
-``u_stage[0]``        ``fakeregfile_64x64``    234.8           234.8
-``u_stage[1]``        ``fakeregfile_64x64``    231.2           232.1
-``u_stage[2]``        ``fakeregfile_64x64``    238.2           237.3
-``u_stage[3]``        ``fakeregfile_64x64``    233.7           233.6
-``u_filter_way[0]``   ``fakeregfile_128x64``   251.2           250.2
-``u_filter_way[1]``   ``fakeregfile_128x64``   250.0           249.9
-``u_filter_way[2]``   ``fakeregfile_128x64``   248.6           247.6
-``u_filter_way[3]``   ``fakeregfile_128x64``   246.7           246.1
+``u_dev_bank[0]``     ``fakeram7_256x32``      247.8
+``u_dev_bank[1]``     ``fakeram7_256x32``      257.6
+``u_dev_bank[2]``     ``fakeram7_256x32``      277.5
+``u_dev_bank[3]``     ``fakeram7_256x32``      248.5
+``u_dev_bank[4]``     ``fakeram7_256x32``      247.5
+``u_dev_bank[5]``     ``fakeram7_256x32``      256.9
+``u_dev_bank[6]``     ``fakeram7_256x32``      277.2
+``u_dev_bank[7]``     ``fakeram7_256x32``      247.7
+``u_dom_bank[0]``     ``fakeram7_256x32``      259.4
+``u_dom_bank[1]``     ``fakeram7_256x32``      259.0
+``u_qctx[0]``         ``fakeram_256x128``      242.3
+``u_qctx[1]``         ``fakeram_256x128``      264.9
+``u_stage[0]``        ``fakeregfile_64x64``    265.7           265.6
+``u_stage[1]``        ``fakeregfile_64x64``    260.8           261.7
+``u_stage[2]``        ``fakeregfile_64x64``    264.2           263.2
+``u_stage[3]``        ``fakeregfile_64x64``    261.5           262.4
+``u_filter_way[0]``   ``fakeregfile_128x64``   252.0           251.0
+``u_filter_way[1]``   ``fakeregfile_128x64``   251.1           251.0
+``u_filter_way[2]``   ``fakeregfile_128x64``   250.3           249.3
+``u_filter_way[3]``   ``fakeregfile_128x64``   249.0           248.3
 ===================== ======================== =============== ==========
 
 9.3 Supplies, layout and size
@@ -552,11 +553,11 @@ The supply, layout and size figures are listed below. "Own" is
 ``checks/cell_share.tcl``.
 
 =============================== ================== ============================= ========
-Figure                          Limit              Run r17                       Source
+Figure                          Limit              Run r23                       Source
 =============================== ================== ============================= ========
 Static IR drop, ``VDD``, SS     3% (19 mV)         2.14% (13.5 mV) of 0.63 V     Sign-off
 Static IR drop, ``VSS``, SS     3% (19 mV)         2.47% (15.5 mV) of 0.63 V     Sign-off
-Power at the workload, SS       None               145.0 mW, of which the        Sign-off
+Power at the workload, SS       None               145.2 mW, of which the        Sign-off
                                                    macros 134.4 mW from their
                                                    Liberty
 Routing markers                 0                  0                             Sign-off
@@ -565,32 +566,40 @@ DRC deck                        Clean              Clean on 68 of the die's 336 
                                                    boxes
 LVS                             Clean              Clean, metal traced to the    Sign-off
                                                    cells' pins
-Cells after synthesis                              52,629                        Sign-off
-Standard cells after layout                        58,741, taps, fill and        Own
+Cells after synthesis                              52,182                        Sign-off
+Standard cells after layout                        59,051, taps, fill and        Own
                                                    decaps aside
-Flops                                              9,872                         Sign-off
-Cell area                                          8,613.2 um2                   Own
-Utilization, cells and macros   53% planned        55.0%                         Own
+Flops                                              9,886                         Sign-off
+Cell area                                          8,641.2 um2                   Own
+Utilization, cells and macros   53% planned        55.1%                         Own
 over the core
-Hold cells                      Under 10% of the   2.34% (2,763 cells)           Own
+Hold cells                      Under 10% of the   2.83% (3,353 cells)           Own
                                 cell area
-SLVT cells                      25% of the cells   1.90%                         Own
+SLVT cells                      25% of the cells   2.27%                         Own
 =============================== ================== ============================= ========
 
 10. Sign-off and open items
 ===========================
 
-Release 1.0 (run r13, commit 38572d3) is the signed-off release. Release
-1.2, the layout of section 9, carries functional ECO 1's refused register
-writes (interface specification, section 7.3) and the quiesce, scan count,
-macro check and drop mends of the overview, section 1 Status. Its LEF
-differs from release 1.0's only in the M9 supply pins, now 2.0 um wide,
-and its pin order is the same.
+Release 1.0 (run r13, commit 38572d3) is signed off. Release 1.2 is the
+layout of run r23, whose figures are given in section 9. It carries
+functional ECO 1's refused register writes (interface specification,
+section 7.3), the quiesce, scan count, macro check and drop mends of the
+overview, section 1 Status, and a one-hot select register for the
+configuration read mux (``cf_read_sel``). Its LEF differs from release
+1.0's only in the M9 supply pins, now 2.0 um wide, and its pin order is
+the same.
 
-Release 1.2 is not signed off. The whole sign-off run of r17 passed 28
-groups and failed the port skew at SS (49.1 ps against 45.45 ps), and the
-own clock check failed on a skew of 80.6 ps against 80 ps. Both stand in
-``signoff/pending``. The items below remain open as well.
+The release run of release 1.2 is run r24, of commit 0ca8bd7 from a
+clean clone, and its result is given in the Dambulla-LMSE overview,
+section 1 Status. The whole sign-off run of r23 passed 27 groups, timing,
+IR drop, routing, DRC and LVS among them, and every own script passed.
+It failed two groups on the state of the repository rather than on the
+layout. The ``rebuilt`` group found committed views that were not yet
+r23's, and the ``clocks`` group, whose measured items all passed, failed
+on a pending row under which nothing failed any more. The committed views
+are now r23's, and ``signoff/pending`` is empty. The items below remain
+open.
 
 - The restore engine is about 7,800 cells above the plan's estimate
   (Dambulla-LMSE overview, section 1 Status). The outline of section 1

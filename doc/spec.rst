@@ -541,12 +541,17 @@ The tree builder keeps the flops behind one gate copy or one leaf buffer
 within a few picoseconds of each other, but leaves these groups spread
 over about 70 ps. A balancing step (``flow/lib/clock_balance.tcl``) then
 measures every group at SS and puts ``BUFx4`` SLVT buffers in front of
-each group that starts more than 60 ps before the latest sink: at the
+each group that starts more than 50 ps before the latest sink: at the
 clock pin of its gate copy, at the input of its leaf buffer where that
 drives flops alone, else in front of its flops on the leaf net, and at
 the input of each macro's branch buffer. The latest sink is never moved,
-so the step costs no insertion delay; the 20 ps left of the 80 ps skew
-limit is for routing.
+so the step costs no insertion delay, and the 30 ps left of the 80 ps
+skew limit is for routing.
+
+The tree builder leaves some level buffers at their tree's tap, up to
+73 um from the buffers that they drive. Before global routing, each tree
+buffer that stands more than 25 um outside the box of its loads is moved
+to the nearest point of that box, with the dummy loads of its net.
 
 The macro clock pins are taken off the register tree before CTS, because
 the tree builder would otherwise balance them as a tree of their own. After
@@ -606,6 +611,10 @@ leaf clusters, M6 and M7 straps at 5.4 and 10.8 um) the routed tree lay
 between 200.9 and 296.5 ps with 61.9 ps of skew. Hold repair at the clock
 stage of r05 inserted no delay cells; global routing inserted 1,768 with a
 15 ps margin, 2.77% of the cell area in all.
+
+In run r23 the extracted tree lies between 190.7 and 291.2 ps, the flops
+between 217.8 and 291.2 ps and the macro clock pins between 242.3 and
+277.5 ps, with 73.4 ps of skew over flops and macro pins.
 
 
 11. Size
@@ -740,6 +749,9 @@ tables and only the stated forwarding, for one set and the events that can
 be in flight together. Both check ownership, data, order and deadlock.
 ``make model`` runs them outside CI with ``rumur``, and each counterexample
 becomes a case of ``test=quiesce`` or ``test=filter``.
+The quiesce model takes the offer and the transfer of a request as one
+step, so messages taken between the two are covered by ``test=quiesce``
+alone.
 
 12.3 The project's own checks
 -----------------------------

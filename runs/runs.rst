@@ -7,8 +7,8 @@ Dambulla-LMSE runs
 =====================
 
 Each run below was made with ``make`` from the commit it names, r01 to r03
-with 8 threads, r04 with 14 (its clock stage with 2) and r05 to r20 with
-12.
+with 8 threads, r04 with 14 (its clock stage with 2) and r05 to r24 with
+12, except r22's stopped detailed routing, which ran with 3.
 Timing is at SS
 in the func mode with 5% OCV, 10% derate on the SRAM macros and 27 ps of
 setup uncertainty, from placement parasitics, or from the global-route
@@ -41,7 +41,13 @@ extraction with a 5 ps setup margin; with 15 ps its ECO routing kept 4
 markers in its second round. r19, a release run of 45012b1, was stopped in
 detailed routing. r20 remade r17's folder from global routing on with an
 uncommitted variant of the move, described in its record, and passed the
-clocks group while one setup endpoint missed.
+clocks group while one setup endpoint missed. r21 to r24 are recorded in
+``r21_release_1_2.rst``. r21's figures are those of its ECO stage and the
+own clock check, and the sign-off command was not run on it. r22 remade
+r21's folder from global routing on with an uncommitted setup margin of
+35 ps, and its figures are those of that stage. r23 remade r21's folder
+from the clock stage on, and its figures come from its whole sign-off
+run. r24 is the release run of r23's record.
 
 ===== ======== ============ ========= ========== ====== ======== ===== ==========
 Run   Commit   Stage        WNS (ps)  TNS (ns)   Hold   Overflow DRC   Cell area
@@ -89,6 +95,15 @@ r19   45012b1  detailed
 r20   b808e2b  clocks and   -5.8      -0.006     +5.2   0        0
       variant  slack
                groups
+r21   ec4ea2e  ECO,         -20.2     -0.043     +5.7   0        0
+               skew
+               failed
+r22   ec4ea2e  detailed     +35.1     0          +3.9   0
+      variant  routing,
+               stopped
+r23   57a2da3  sign-off     +18.2     0          +5.5   0        0     8,641 um2
+r24   0ca8bd7  release
+               run
 ===== ======== ============ ========= ========== ====== ======== ===== ==========
 
 1. Records
@@ -121,5 +136,8 @@ r20   b808e2b  clocks and   -5.8      -0.006     +5.2   0        0
 - ``r16_release_1_2.rst``: the RTL of release 1.2, the drop at SS and the
   wider M8 and M9 straps (r16, r17), the far clock buffers (r17, r18, r20)
   and the stopped release run r19
+- ``r21_release_1_2.rst``: the configuration read select, the far
+  buffers of both clock trees, the tighter balance goal and repair margin
+  (r21 to r23), and the release run r24 of release 1.2
 - ``views_r05.rst``: hand-off views built from r05's final database and
   read back in a top level
