@@ -581,7 +581,7 @@ SLVT cells                      25% of the cells   2.27%                        
 10. Sign-off and open items
 ===========================
 
-Release 1.0 (run r13, commit 38572d3) is signed off. Release 1.2 is the
+Release 1.2 replaces release 1.0 (run r13, commit 38572d3). It is the
 layout of run r23, whose figures are given in section 9. It carries
 functional ECO 1's refused register writes (interface specification,
 section 7.3), the quiesce, scan count, macro check and drop mends of the
@@ -590,16 +590,10 @@ configuration read mux (``cf_read_sel``). Its LEF differs from release
 1.0's only in the M9 supply pins, now 2.0 um wide, and its pin order is
 the same.
 
-The release run of release 1.2 is run r24, of commit 0ca8bd7 from a
-clean clone, and its result is given in the Dambulla-LMSE overview,
-section 1 Status. The whole sign-off run of r23 passed 27 groups, timing,
-IR drop, routing, DRC and LVS among them, and every own script passed.
-It failed two groups on the state of the repository rather than on the
-layout. The ``rebuilt`` group found committed views that were not yet
-r23's, and the ``clocks`` group, whose measured items all passed, failed
-on a pending row under which nothing failed any more. The committed views
-are now r23's, and ``signoff/pending`` is empty. The items below remain
-open.
+Release 1.2 is signed off. Its release run r24 built commit 0ca8bd7 from
+a clean clone and ended ``SIGNOFF PASS`` with every own script passing,
+with the figures of section 9. ``signoff/pending`` is empty. The items
+below remain open.
 
 - The restore engine is about 7,800 cells above the plan's estimate
   (Dambulla-LMSE overview, section 1 Status). The outline of section 1

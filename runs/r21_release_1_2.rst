@@ -12,8 +12,8 @@ mended both with a move of the register tree's far buffers but missed
 setup by 5.8 ps from ``cf_index[1]`` (record ``r16_release_1_2.rst``).
 Runs r21 to r23 took that move into the flow, mended the setup path in
 the RTL and gave the tree and the global-routing repair more margin. Run
-r23 passed the whole sign-off, and run r24 is the release run of its
-views and record.
+r23 passed the whole sign-off, and its release run r24 ended
+``SIGNOFF PASS``.
 
 1. Configuration read select
 ============================
@@ -167,8 +167,26 @@ The final layout and the clock tree of r23 are shown below.
 ==================
 
 Run r24 is ``make signoff NUM_THREADS=12 SIGNOFF_JOBS=6 RELEASE=--release``
-from a clean clone of commit 0ca8bd7 with an empty build folder. Its
-result is given in the README.
+from a clean clone of commit 0ca8bd7 with an empty build folder. It built
+the design to GDS and views in about 55 minutes and ran the sign-off
+command and the own scripts in about 25 minutes more, beside a CI run of
+commit 750169f for its first 11 minutes. Every stage line equalled r23's,
+and so did every figure::
+
+  global_route: setup WNS 35.0 ps, TNS 0.0 ps
+  eco: setup WNS 18.2 ps, TNS 0.0 ps
+  eco: hold WNS 17.2 ps at SS, 5.5 ps at FF
+  PASS  lock         2 of 2 items passed
+  PASS  rebuilt      9 of 9 items passed
+  PASS  clocks       10 of 10 items passed
+  PASS  record       17 of 17 items passed
+  SIGNOFF PASS dambulla_lmse: 30 passed; not applicable: frozen,
+    antenna, levels, faults
+  CHECK clock: skew 73.4 ps over flops, latches and macro pins (limit 80 ps)
+  CHECK sdc: WNS: setup 18.2 ps (block 18.2 ps), hold 18.7 ps (block 18.2 ps)
+  dambulla_lmse own scripts: 0 failed, 0 open
+
+Release 1.2 is signed off with r24.
 
 6. Not done
 ===========

@@ -47,7 +47,8 @@ own clock check, and the sign-off command was not run on it. r22 remade
 r21's folder from global routing on with an uncommitted setup margin of
 35 ps, and its figures are those of that stage. r23 remade r21's folder
 from the clock stage on, and its figures come from its whole sign-off
-run. r24 is the release run of r23's record.
+run. r24, the release run of r23's record from a clean clone, ended
+``SIGNOFF PASS`` with the same figures and is release 1.2.
 
 ===== ======== ============ ========= ========== ====== ======== ===== ==========
 Run   Commit   Stage        WNS (ps)  TNS (ns)   Hold   Overflow DRC   Cell area
@@ -102,8 +103,8 @@ r22   ec4ea2e  detailed     +35.1     0          +3.9   0
       variant  routing,
                stopped
 r23   57a2da3  sign-off     +18.2     0          +5.5   0        0     8,641 um2
-r24   0ca8bd7  release
-               run
+r24   0ca8bd7  release      +18.2     0          +5.5   0        0     8,641 um2
+               run, PASS
 ===== ======== ============ ========= ========== ====== ======== ===== ==========
 
 1. Records
